@@ -1,0 +1,269 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it, working concrete cases through it. A second set of cases came from a
+later reading of the plan, and the specification that replaced the plan was
+reviewed again the same way. Each row gives the failing case, its severity,
+the fix now in the specification and the design, and the test or run that
+covers it. Bench runs are named by their plusargs (see the testbench notes).
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A mode of existence 1 times a survival of 0.95 truncates to 0 and
+       would reach binning as an end-of-tile marker, so one partition runs a
+       tile ahead.
+     - high
+     - Lanes drop every mode whose existence is zero after survival and
+       count it (VANISHED). Only the marker carries zero existence.
+     - ``+test=survival``, with VANISHED checked
+   * - 2
+     - An order key of the beat number within a super-tile lets beat 3 of
+       tile N+1 overtake beat 1,596 of tile N held in a stalled queue.
+     - high
+     - Every queue entry carries a free-running 13-bit beat sequence number,
+       compared modulo 2^13, with an assertion that the waiting span stays
+       below 4,096.
+     - ``+test=stalls`` (result ready held low across a tile boundary),
+       crossbar span assertion
+   * - 3
+     - Lanes stalling one at a time write mode 1 of a beat before mode 0
+       when both land in one cell, so the merge order differs from the
+       model.
+     - high
+     - The four lanes advance in lockstep: a beat leaves only when all its
+       words have room.
+     - ``+test=sametwo`` with random stalls
+   * - 4
+     - Converging motion into one partition, or all load in two, exceeds
+       1,600 cycles, because each partition takes one word a cycle.
+     - high
+     - None within the four single-write FIFOs. The specification states the
+       bound, and both cases are measured and listed as known limits.
+     - ``+test=converge_one`` and ``+test=skewed``, which print their cycles
+   * - 5
+     - A reset that asserts just before an edge at which a transfer
+       completes loses the beat, because the logic behind the port resets on
+       the same edge.
+     - high
+     - Superseded by second review case 2: the reset is synchronized on
+       assertion, the port handshakes are cleared one edge before the logic
+       behind them, and the streams restart at beat 0.
+     - ``+test=reset_core`` and ``+test=reset_apb``
+   * - 6
+     - ASAP7 has no MUX2 cell, so the planned spare cluster cannot be built.
+     - high
+     - The MUX2 spare is an AO22x1 with an INVx1 on its select, placed
+       together.
+     - spare map script (not yet written)
+   * - 7
+     - A 32 um spine holds the top's registers at about 72 to 80% once taps,
+       spares and repair are added.
+     - medium
+     - The spine is sized from the first synthesis.
+     - floorplan check script on the placed top
+   * - 8
+     - A 240 x 120 um partition leaves a lane band that cannot hold two lanes
+       at 62%.
+     - medium
+     - The partition is sized from its cells at 62%.
+     - floorplan check script, placed congestion map
+   * - 9
+     - One merge step in series takes about 3.9 ns at SS, so a four-deep
+       loop cannot close at 833 ps.
+     - medium
+     - The interleave depth is a parameter, set to the loop's stage count.
+     - merge lane timing study, placed partition timing
+   * - 10
+     - A top fed at one point per bump on a 50 um pitch drops close to 3%.
+     - medium
+     - The drop is split 2.4% top and 0.6% partition, and the specification
+       states the bump pitch and feed points.
+     - ``signoff run`` ir at both levels (not yet run)
+   * - 11
+     - A configuration written after beat 1,599 of tile N lands on merge N or
+       in the middle of it.
+     - medium
+     - Superseded by second review case 3: the end-of-tile marker carries the
+       partition's configuration, which the partition takes at its swap.
+     - ``+test=config``
+   * - 12
+     - In shift, chain links between pclk and clk_core flops are crossings
+       with false hold, so a late leaf breaks hold unseen.
+     - medium
+     - No chain mixes clock domains, and in shift the two clocks are timed
+       as related.
+     - shift-mode hold at FF in ``signoff run``, scan shift simulation (not
+       yet run)
+   * - 13
+     - A 35 um spare grid leaves cells at the end of a deep pin channel
+       farther than 25 um from a spare.
+     - medium
+     - Distance is routing length from every placed cell. Grid of about
+       25 um, a cluster in each pin channel and beside each FIFO compare.
+     - spare map script (not yet written)
+   * - 14
+     - A grid consistent from tile to tile averages at most four candidates
+       per destination, so it never reaches the stated five.
+     - medium
+     - The workload is generated per super-tile with a converging field.
+     - ``+test=workload`` prints ``FIGURE candidates_per_cell``
+   * - 15
+     - The requirements put one lane at about 2,800 cycles a tile, so two
+       take about 1,450, not 1,024.
+     - medium
+     - Each lane takes one candidate step a cycle with eight steps a cell,
+       so two lanes take about 1,024 cycles plus fill and drain.
+     - ``+test=workload`` prints ``FIGURE supertile_cycles``
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A hidden cell with no modes and free mass 0.9 loses its free mass in
+       one frame, because no prior mass reaches the partition.
+     - high
+     - The top sends each cell's prior free mass in prior-mass words, four
+       cells a word, and the cell update decays it.
+     - ``+test=workload`` and ``+test=empty``
+   * - 2
+     - Clearing the handshake outputs asynchronously changes them inside the
+       fabric's setup window and needs scan flops with an asynchronous
+       reset, which ASAP7 lacks.
+     - high
+     - Both resets are synchronized on assertion too. The port handshakes
+       are cleared one edge before the logic, and rise again only after the
+       configuration has arrived and every partition has left reset.
+     - ``+test=reset_core``
+   * - 3
+     - With evidence or result ready held off, empty super-tiles keep the
+       source running for about 120 tiles, each with a configuration
+       snapshot that a small store would overwrite.
+     - high
+     - The snapshot travels in each tile's end-of-tile marker, so no store
+       exists to overflow.
+     - ``+test=empty`` with stalled evidence and a new configuration on
+       every tile
+   * - 4
+     - A core reset alone returns the core's copy of the configuration to
+       its reset values while the APB registers keep the programmed ones.
+     - medium
+     - After a core reset the core fetches the configuration again before
+       ``src_ready`` rises, and every stream restarts at beat 0. An APB reset
+       alone reaches the core at its next refresh.
+     - ``+test=reset_core`` and ``+test=reset_apb``
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A sender that holds the evidence of N until the source of N+1 is
+       complete, or the results of N until the source of N+2 is sent,
+       deadlocks the engine, since each partition holds two tiles.
+     - high
+     - The specification states the window that the environment must keep:
+       evidence of N never waits for source of N+1, and results of N never
+       wait for source or evidence of N+2.
+     - stated as an obligation of the fabric adapter; not tested, since the
+       deadlock is the expected outcome
+   * - 2
+     - One candidate step a cycle cannot close the recurrence in 833 ps.
+     - medium
+     - The specification now gives the C-slow interleave of eight cells and
+       a loop of exactly eight stages, and lists one merge lane as a known
+       throughput limit.
+     - merge lane timing study, ``+test=workload``
+   * - 3
+     - 200 ps of slack leaves about 28 ps per gate for a seven-level
+       comparator built from spares 25 um away.
+     - medium
+     - The design aims at 400 ps on the replace enable and puts a spare
+       cluster beside each lane's decision registers.
+     - placed partition timing of the replace enable
+   * - 4
+     - A sender holding beat 700 when the core reset falls cannot both keep
+       its valid and restart at beat 0.
+     - medium
+     - A core reset is also the fabric adapter's reset, and the hold rule
+       does not apply across it.
+     - ``+test=reset_core``
+   * - 5
+     - A handshake left mid-round by a core reset can hand the core a copy
+       captured before the reset, so a later write misses tile 0.
+     - medium
+     - After its reset the core raises its request only once it sees the
+       acknowledge low, so the first copy is captured after the reset.
+     - ``+test=reset_core`` (write during reset, check tile 0)
+   * - 6
+     - The throughput condition read per super-tile allows all candidates in
+       one partition, which needs 5,185 cycles.
+     - low
+     - The condition is read per partition, and the crossbar queue depth is
+       derived for interior rows of four modes a cell.
+     - ``+test=converge_one`` and ``+test=skewed``
+   * - 7
+     - Results of N cannot start before the source of N is complete.
+     - low
+     - The statement was corrected.
+     - none needed
+   * - 8
+     - With PRUNE = 0 and full free evidence, modes of zero existence would
+       keep their other fields.
+     - low
+     - Pruning clears every mode whose existence is zero.
+     - ``+test=random`` (random PRUNE and evidence)
+   * - 9
+     - An APB access right after the reset ends, and reset pulses shorter
+       than a clock, were not specified.
+     - low
+     - ``apb_pready`` stays low while the synchronized reset is high, and each
+       reset must last four cycles of its clock.
+     - ``+test=reset_apb``
+   * - 10
+     - Ready semantics did not match the reason for change 2.
+     - low
+     - Ready is honoured exactly, and the threshold only warns the fabric to
+       stop issuing reads.
+     - ``+test=threshold``
+   * - 11
+     - With the pclk flops on a chain of their own, 32 partition chains and
+       the top's flops share 15 chains, so two carry three partition chains.
+     - low
+     - Accepted: shift time grows by about half, which the scan shift at
+       100 MHz allows.
+     - scan shift simulation (not yet written)
+   * - 12
+     - The figures of the handshake and the status lag were not derived.
+     - low
+     - The specification derives the round time and bounds the status lag at
+       400 cycles.
+     - ``+test=config``

@@ -1,0 +1,381 @@
+Grid filter engine: specification
+=================================
+
+The engine updates a dynamic occupancy grid of 1,024 x 1,024 cells, one
+super-tile of 32 x 32 cells at a time. For each super-tile it reads the
+40 x 40 source cells that cover the tile and a four-cell halo, moves every
+velocity mode of every source cell to its destination cell, merges what
+lands in each destination into at most four modes, folds in the sensor
+evidence for the cell and writes a 256-bit result record.
+
+It is built as two levels on ASAP7 at 1.2 GHz. The partition ``grid_tile``
+owns one 16 x 16-cell quarter of the super-tile and is placed four times
+(``u_tile0`` to ``u_tile3``). The top ``grid_filter`` moves data between the
+north edge and the partitions and holds the register block.
+
+This document is the specification that the RTL, the reference model in
+``model/`` and the testbench are written from. Every figure that a test
+needs is given here once.
+
+Cell record and mode
+--------------------
+
+A cell record is 256 bits.
+
+============  ==========================================================
+bits          field
+============  ==========================================================
+[56m+55:56m]  mode m, m = 0 to 3
+[239:224]     occupied mass, unsigned Q0.16
+[255:240]     free mass, unsigned Q0.16
+============  ==========================================================
+
+A mode is 56 bits. A mode whose existence is zero is an empty slot, and
+its other fields are ignored on input and written as zero on output.
+
+========  =======  ========================================================
+bits      field    format
+========  =======  ========================================================
+[7:0]     E        existence, unsigned Q0.8
+[19:8]    vx       velocity along x, signed, cells per frame, 8 fraction bits
+[31:20]   vy       velocity along y, same format
+[39:32]   sxx      variance of vx, unsigned, LSB 2^-8 (cells/frame)^2
+[47:40]   syy      variance of vy, same format
+[55:48]   sxy      covariance of vx and vy, signed, same LSB
+========  =======  ========================================================
+
+Cell coordinates within a super-tile run from 0 to 31, x to the east and y to
+the south. The super-tile is split into four partition tiles of 16 x 16
+cells: partition 0 (NW) holds x 0 to 15 and y 0 to 15, partition 1 (NE)
+x 16 to 31 and y 0 to 15, partition 2 (SW) x 0 to 15 and y 16 to 31, and
+partition 3 (SE) x 16 to 31 and y 16 to 31. A cell's index within its
+partition is 16 (y mod 16) + (x mod 16).
+
+Arithmetic conventions
+----------------------
+
+All arithmetic is on integers. ``a >> n`` on an unsigned value and ``a >>> n``
+on a signed value both round toward minus infinity. ``sat_u8`` clamps to
+0..255 and ``sat_s8`` to -128..127. "Lowest" means the lowest slot number
+when values tie.
+
+Streams
+-------
+
+All three streams are valid/ready streams on ``clk_core``. A beat transfers
+at a rising edge at which valid and ready are both high. Once valid is high
+the sender holds valid and data until the beat transfers. Ready may rise and
+fall at any time and has no combinational path from valid.
+
+Source stream (``src_``)
+  256-bit cell records. A super-tile is 1,600 beats. Beat b (0 to 1,599) is
+  source quadrant q = b mod 4 at raster index i = b div 4 within it. The
+  quadrants are 20 x 20 windows of the 40 x 40 source area: NW covers
+  x -4 to 15 and y -4 to 15, NE x 16 to 35 and y -4 to 15, SW x -4 to 15 and
+  y 16 to 35, SE x 16 to 35 and y 16 to 35. Raster index i is
+  20 row + column within the window, so the source cell of beat b has
+  x = x0(q) + (i mod 20) and y = y0(q) + (i div 20). Source cells with x or
+  y outside 0 to 31 are halo cells.
+
+Evidence stream (``evd_``)
+  64-bit beats, 256 per super-tile. Beat e is for partition e mod 4, cells
+  4 (e div 4) to 4 (e div 4) + 3. Cell k of the beat (k = 0 to 3) is in
+  bits [16k+15:16k], with the occupied evidence zo (unsigned Q0.8) in the
+  low byte and the free evidence zf (unsigned Q0.8) in the high byte.
+
+Result stream (``res_``)
+  256-bit records, 1,024 per super-tile. Beat r is partition r mod 4,
+  cell r div 4.
+
+Every stream is in super-tile order, and the engine counts super-tiles on
+each stream from the last reset. The source of N+1 may start before the
+results of N have left, and evidence of N may arrive before, during or after
+the source of N. Results of N start only after the source of N is complete,
+because a partition merges a tile only once its marker has closed the bin
+buffer.
+
+The engine holds the words and evidence of two super-tiles in each
+partition, so the environment must not link the streams more tightly than
+that. The evidence of N must be offered without waiting for any source beat
+of N+1, and the results of N must be accepted without waiting for the source
+or the evidence of N+2. A sender that waits longer can deadlock the engine.
+
+Advection
+---------
+
+Advection runs in four lanes at the top. Lane m takes mode m of every source
+beat, under the configuration of the super-tile (see Configuration).
+
+1. A mode with E = 0 is dropped.
+2. Survival: E1 = (E * SURVIVAL) >> 8. If E1 = 0 the mode is dropped and the
+   vanished counter is incremented. Only the end-of-tile marker carries zero
+   existence into the partitions.
+3. Shift: sx = (vx + 128) >>> 8, clamped to -4..4, and sy likewise from vy.
+4. Destination: x + sx and y + sy. A mode whose destination is outside
+   0 to 31 on either axis is dropped without counting.
+5. Process noise: sxx1 = min(255, sxx + NOISE_X), syy1 = min(255, syy +
+   NOISE_Y). vx, vy and sxy are unchanged.
+
+The result is a candidate for the destination's partition and index.
+
+Partition words
+---------------
+
+Each partition receives a stream of 64-bit words through its candidate FIFO.
+Bits [7:0] tell the kinds apart.
+
+============  =============================================================
+kind          layout
+============  =============================================================
+candidate     [55:0] the advected mode, with E non-zero; [63:56] cell index
+prior masses  [7:0] zero; [8] one; [47:16] prior free mass of cells 4g to
+              4g+3, cell 4g+k in [8k+23:8k+16]; [63:56] the index 4g;
+              other bits zero
+end of tile   [7:0] zero; [8] zero; [63:16] the partition's configuration
+              of the super-tile (see Configuration); other bits zero
+============  =============================================================
+
+The prior free mass of a cell is the top byte of the free mass of that same
+cell's source record (bits [255:248]), so it needs no advection. Every
+interior source cell is in the quadrant window of the partition that owns
+it, and each window presents its interior cells in cell index order. The top
+therefore collects four consecutive interior cells of one quadrant and sends
+one prior-mass word when the fourth arrives. Each partition gets 64 of them
+per super-tile. The prior occupied mass is not used: the modes carry the
+occupancy.
+
+Order of the words
+~~~~~~~~~~~~~~~~~~
+
+Each word has the sequence number of the source beat that made it and a
+place within the beat: candidates of lanes 0 to 3, then the prior-mass word,
+then the end-of-tile marker. Each partition receives its words in that
+order, under any stall and across super-tile boundaries. The end-of-tile
+marker follows the last source beat of the super-tile and goes to all four
+partitions.
+
+Binning
+-------
+
+Each partition has two bin buffers. Binning fills one while the merge lanes
+read the other. A buffer holds, for each of its 256 cells, up to eight
+candidate slots (slot k in bank k), a slot count and four prior free masses
+per group of four cells.
+
+* A candidate for cell c with count n < 8 is written to slot n of cell c and
+  the count becomes n + 1. A candidate for a cell whose count is 8 is
+  dropped and the overflow counter is incremented. A second candidate for
+  the same cell in the next cycle sees the incremented count.
+* A prior-mass word writes the four prior free masses of its group.
+* The end-of-tile marker closes the fill buffer. Binning then takes no
+  further word until the buffers swap.
+
+The buffers swap when the fill buffer is closed, the lanes have finished
+every cell of the read buffer, and the evidence of the tile in the fill
+buffer is complete (64 beats). At the swap the closed buffer becomes the
+read buffer and takes the configuration carried by its marker, and the
+other buffer becomes the fill buffer with every count at zero.
+
+Merge
+-----
+
+A merge lane takes a cell's candidates in slot order, which is arrival
+order, and holds up to four modes H0 to H3, all empty at the start of the
+cell. For each candidate C:
+
+1. For each held mode j with Ej non-zero:
+
+   * dvx = C.vx - Hj.vx and dvy = C.vy - Hj.vy (13 bits, signed),
+   * Dj = dvx^2 + dvy^2,
+   * Vj = Hj.sxx + Hj.syy + C.sxx + C.syy + 1,
+   * mode j is inside the gate when Dj <= 16 * GATE * Vj.
+
+   GATE is unsigned Q4.4, so the test is the squared distance against GATE
+   times the summed variances.
+2. If any mode is inside the gate, C is merged into the one with the lowest
+   Dj (lowest j on a tie).
+3. Otherwise, if a slot is empty, C is copied into the lowest empty slot.
+4. Otherwise the four slots are full. Let k be the slot with the lowest
+   existence (lowest k on a tie). A0 replaces Hk by C. B0 replaces Hk by C
+   only if C.E > Hk.E, and else drops C.
+
+Merging C into Hj by moment matching:
+
+* W = Ej + C.E, and R = floor(65536 / W)
+* a = (C.E * R) >> 8, b = 256 - a
+* vx' = Hj.vx + ((a * dvx) >>> 8), and vy' likewise
+* p = (a * b) >> 8
+* sxx' = sat_u8(((b * Hj.sxx + a * C.sxx) >> 8) + ((p * dvx^2) >> 16)),
+  and syy' likewise with dvy
+* sxy' = sat_s8(((b * Hj.sxy + a * C.sxy) >>> 8) + ((p * dvx * dvy) >>> 16))
+* E' = min(255, W)
+
+The result replaces Hj. Slots never move: an output mode stays in the slot
+where it was first placed.
+
+The recurrence takes several cycles at the slow corner, so each merge lane
+interleaves INTERLEAVE cells in rotation (8, within the allowed 4 to 8) and
+cuts the loop into exactly that many register stages. Step k of a cell then
+follows step k-1 of the same cell by INTERLEAVE cycles, and the lane still
+takes one candidate step every cycle. A cell always takes eight steps, with
+slots beyond its count as bubbles.
+
+Cell update
+-----------
+
+After its last candidate each cell is updated with its evidence (zo, zf) and
+its prior free mass P, under the configuration of the super-tile. If
+zo + zf > 255, zf is taken as 255 - zo.
+
+1. Predicted masses: op = min(255, E0 + E1 + E2 + E3) and
+   fp = min((P * DECAY) >> 8, 255 - op), then up = 256 - op - fp and
+   uz = 256 - zo - zf.
+2. Masses: occupied = min(65535, op * zo + op * uz + up * zo) and
+   free = min(65535, fp * zf + fp * uz + up * zf). The conflicting products
+   op * zf and fp * zo are left to the unknown mass.
+3. Existence: each mode gets E' = (E * (256 - zf)) >> 8.
+4. Birth: with S = min(255, sum of the E'), if zo > S + BIRTH_THRESHOLD and a
+   slot has E' = 0, the lowest such slot gets a new mode with
+   E = ((zo - S) * BIRTH_FACTOR) >> 8, zero velocity, sxx = syy =
+   BIRTH_VARIANCE and sxy = 0, unless that E is zero.
+5. Pruning: every mode with E' = 0 or E' < PRUNE is cleared to 56 zero
+   bits, so PRUNE = 0 still leaves no mode with zero existence and other
+   fields set.
+6. The record is the four modes, occupied and free.
+
+Configuration
+-------------
+
+Software writes the configuration over APB (see the interface document).
+Each super-tile is processed under one configuration, the one held by the
+core at the super-tile's first source beat. The advection lanes use its
+NOISE_X, NOISE_Y and SURVIVAL. The end-of-tile marker of the super-tile
+carries the rest to each partition, which takes it at its buffer swap, so
+no number of super-tiles in flight can mix configurations.
+
+Marker bits: [23:16] GATE, [31:24] DECAY, [39:32] BIRTH_THRESHOLD,
+[47:40] BIRTH_FACTOR, [55:48] BIRTH_VARIANCE, [63:56] PRUNE.
+
+The core refreshes its copy from the register block by a four-phase
+handshake between the clocks, over and over. The core raises its request,
+the register block captures its registers into a hold register when it sees
+the request and raises its acknowledge, and the core loads its copy when it
+sees the acknowledge. The same round carries the status counters the other
+way. After its reset the core raises a request only once it sees the
+acknowledge low, so its first copy comes from a capture made after the
+reset. With two-stage synchronizers a round takes at most about 130 clk_core
+cycles, and a write waits at most two rounds.
+
+A write that completes at least 400 clk_core cycles before a super-tile's
+first source beat, or before the end of a core reset plus 400 cycles,
+applies to that super-tile. One that completes later applies to that
+super-tile or to a later one. The status registers lag the core by at most
+400 clk_core cycles.
+
+Flow control and the ready threshold
+------------------------------------
+
+``src_ready`` is a port register. It is low when any candidate FIFO has fewer
+than 8 free entries (B0: 12) or the source skid buffer cannot take two more
+beats. The FIFO compare is registered beside the FIFOs and the port register
+follows, so ready falls within two cycles of a FIFO reaching the threshold.
+Every stage inside is elastic, so no word is lost whatever the threshold.
+
+Ready is honoured exactly: no beat transfers in a cycle with ``src_ready``
+low. The threshold only tells the fabric early that it should stop issuing
+reads, and the read returns that are already in flight wait in the fabric's
+own buffer until ready rises again. The B0 threshold of 12 allows for a read
+return four beats deeper.
+
+Each partition's words pass through five crossbar queues of four entries
+(one for each advection lane and one for prior-mass words and markers) in
+front of the FIFO's single write port. Along an interior row in which every
+cell carries four modes that stay in their own partition, a partition gets
+17 words in 16 cycles, so about four words build up over a 16-cell row. The
+queues hold 20.
+
+``evd_ready`` is low when the evidence skid buffer is full. A partition takes
+the evidence of at most two super-tiles: the one being merged and the next.
+
+``res_valid`` is high while a result beat is waiting at the port register.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_apb_n`` are active low. Each is sampled by a
+two-stage synchronizer in its own clock domain, so both its assertion and its
+release take effect at clock edges. Each must stay low for at least four
+cycles of its own clock, so that the synchronizer cannot miss it.
+
+A core reset is also the fabric adapter's reset. A sender that holds a beat
+when ``rst_core_n`` falls drops it, with its valid, and starts again at beat 0
+of a new super-tile after the reset. The hold rule of the streams does not
+apply across a core reset, and the engine likewise drops ``res_valid``
+without a transfer.
+
+Core reset (``rst_core_n`` alone)
+  Two clk_core edges after the reset input falls, the synchronized reset is
+  high. At the next edge ``src_ready``, ``evd_ready`` and ``res_valid`` go
+  low. One edge later every clk_core register behind them is reset, in the
+  partitions through a pipelined synchronous reset. Every beat that was
+  accepted and every result not yet transferred is discarded, the beat
+  counters of all three streams return to zero, and the status counters
+  return to zero. After release the core takes a fresh copy of the
+  configuration from the register block, so the APB settings stay in force
+  without a new write. ``src_ready`` and ``evd_ready`` rise only after that
+  copy has arrived and every partition has left reset. All three streams then
+  restart at beat 0 of a new super-tile.
+
+APB reset (``rst_apb_n`` alone)
+  ``apb_pready`` and ``apb_pslverr`` go low at the edge after the synchronized
+  reset rises, and the registers return to their reset values one edge later.
+  ``apb_pready`` stays low while the synchronized reset is high, so an access
+  that starts in the first cycles after ``rst_apb_n`` rises is held with extra
+  wait states until the register block has left reset.
+  The core keeps processing with the copy it holds. The refresh after the
+  reset ends brings the reset values to the core, and they apply as any write
+  does. The status registers read zero until that refresh.
+
+Throughput
+----------
+
+Each partition takes at most one word a cycle, because its FIFO has one
+write port. A super-tile therefore lasts at least as many cycles as the
+words (candidates, 64 prior-mass words and the marker) of its busiest
+partition, plus the cycles in which that partition has nothing to take. In
+the stated workload (a field converging evenly on the tile centre at about
+five candidates a destination) a partition takes 256 x 5 + 64 + 1 = 1,345
+words in the 1,600 source cycles. We read the throughput condition of the
+requirements per partition, because the single write port of each FIFO
+allows no other reading: a super-tile whose candidates average five a
+destination but all land in one partition needs at least 5,185 cycles, and
+one split over two partitions at least 2,625. Converging into one partition
+and a tile with all its load in two partitions are measured and listed as
+known limits.
+
+A merge lane takes one candidate step a cycle and gives each cell eight
+steps, empty slots included, so two lanes take 256 x 8 / 2 = 1,024 cycles a
+tile plus fill and drain. One lane takes 2,048 cycles and more, which misses
+the 1,600-cycle target, so MERGE_LANES = 1 is a known limit.
+
+Clocks, modes and scan
+----------------------
+
+``clk_core`` (833.3 ps) clocks everything but the register block, which is on
+``pclk`` (10 ns, asynchronous). In the ``shift`` mode both clocks run at
+10 ns with ``scan_en`` and ``scan_mode`` at 1; in ``func`` both are 0. Full
+scan: 16 chains at the top ports, 8 in each partition. No chain mixes clock
+domains. Clock gates are ICG cells with their test enable on ``scan_en``.
+
+B0 provisions
+-------------
+
+* Change 1 (partition): the B0 replace rule above. In A0 the lightest
+  mode's existence and the candidate's existence are register outputs in
+  the stage that decides the replace enable. The requirement is at least
+  200 ps of setup slack on that enable at the slow corner. An 8-bit compare
+  built from spare gates takes about seven gate levels plus the detours to
+  its spares, so we aim at 400 ps and place a spare cluster beside each
+  lane's decision registers.
+* Change 2 (top): the ready threshold moves from 8 to 12 free entries. The
+  compare sits alone in its register stage beside the FIFOs.
