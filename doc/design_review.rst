@@ -50,7 +50,9 @@ First review of the plan
        1,600 cycles, because each partition takes one word a cycle.
      - high
      - None within the four single-write FIFOs. The specification states the
-       bound, and both cases are measured and listed as known limits.
+       bound (at most 2,369 words into one partition, since a shift is at
+       most four cells), and both cases are measured and listed as known
+       limits.
      - ``+test=converge_one`` and ``+test=skewed``, which print their cycles
    * - 5
      - A reset that asserts just before an edge at which a transfer

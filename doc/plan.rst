@@ -108,7 +108,7 @@ beat, under the configuration of the super-tile (see Configuration).
 
 1. A mode with E = 0 is dropped.
 2. Survival: E1 = (E * SURVIVAL) >> 8. If E1 = 0 the mode is dropped and the
-   vanished counter is incremented. Only the end-of-tile marker carries zero
+   vanished counter is incremented, before and whatever its destination. Only the end-of-tile marker carries zero
    existence into the partitions.
 3. Shift: sx = (vx + 128) >>> 8, clamped to -4..4, and sy likewise from vy.
 4. Destination: x + sx and y + sy. A mode whose destination is outside
@@ -239,7 +239,7 @@ zo + zf > 255, zf is taken as 255 - zo.
    E = ((zo - S) * BIRTH_FACTOR) >> 8, zero velocity, sxx = syy =
    BIRTH_VARIANCE and sxy = 0, unless that E is zero.
 5. Pruning: every mode with E' = 0 or E' < PRUNE is cleared to 56 zero
-   bits, so PRUNE = 0 still leaves no mode with zero existence and other
+   bits, a mode born in step 4 included, so PRUNE = 0 still leaves no mode with zero existence and other
    fields set.
 6. The record is the four modes, occupied and free.
 
@@ -348,8 +348,10 @@ five candidates a destination) a partition takes 256 x 5 + 64 + 1 = 1,345
 words in the 1,600 source cycles. We read the throughput condition of the
 requirements per partition, because the single write port of each FIFO
 allows no other reading: a super-tile whose candidates average five a
-destination but all land in one partition needs at least 5,185 cycles, and
-one split over two partitions at least 2,625. Converging into one partition
+destination but all land in one partition would need at least 5,185 cycles.
+Since a shift is at most four cells, one partition can in fact receive at
+most 24 x 24 x 4 = 2,304 candidates, or 2,369 words, and each of two
+partitions that share the load at most about 2,240 words. Converging into one partition
 and a tile with all its load in two partitions are measured and listed as
 known limits.
 

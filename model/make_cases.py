@@ -1,0 +1,398 @@
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import grid_model as gm  # noqa: E402
+
+COMMAND = "make cases (python3 model/make_cases.py)"
+
+
+# RECORD BUILDING
+
+def raw_mode(e, vx, vy, sxx, syy, sxy):
+    """Pack a mode as given, keeping the fields of an empty slot."""
+    return (e
+            | gm.to_unsigned(vx, 12) << 8
+            | gm.to_unsigned(vy, 12) << 20
+            | sxx << 32
+            | syy << 40
+            | gm.to_unsigned(sxy, 8) << 48)
+
+
+def raw_record(modes, occupied, free):
+    word = 0
+    for m, mode in enumerate(modes):
+        word |= raw_mode(*mode) << (56 * m)
+    return word | occupied << 224 | free << 240
+
+
+def source_from(cell_function):
+    beats = []
+    for beat in range(gm.SOURCE_BEATS):
+        _quadrant, x, y = gm.source_cell(beat)
+        beats.append(cell_function(x, y))
+    return beats
+
+
+def evidence_from(cell_function):
+    """cell_function(partition, index) gives (zo, zf)."""
+    beats = []
+    for beat in range(gm.EVIDENCE_BEATS):
+        partition = beat % 4
+        word = 0
+        for k in range(4):
+            zo, zf = cell_function(partition, 4 * (beat // 4) + k)
+            word |= (zf << 8 | zo) << (16 * k)
+        beats.append(word)
+    return beats
+
+
+def clamp_velocity(value):
+    return max(-2048, min(2047, value))
+
+
+def masses(rng, existence_sum):
+    occupied = min(255, existence_sum) * rng.randint(200, 255)
+    free = rng.randint(0, 65535 - occupied)
+    return occupied, free
+
+
+def scene_evidence(rng):
+    def cell(_partition, _index):
+        kind = rng.random()
+        if kind < 0.3:
+            return rng.randint(120, 230), rng.randint(0, 20)
+        if kind < 0.8:
+            return rng.randint(0, 20), rng.randint(120, 230)
+        return rng.randint(0, 60), rng.randint(0, 60)
+    return evidence_from(cell)
+
+
+def random_evidence(rng):
+    return evidence_from(lambda _p, _i: (rng.randint(0, 255), rng.randint(0, 255)))
+
+
+def random_config(rng, **fixed):
+    values = {name: rng.randint(0, 255) for name in gm.Config.__dataclass_fields__}
+    values.update(fixed)
+    return gm.Config(**values)
+
+
+def converging_field(rng, centre, factor, centre_spread, jitter, existence=(40, 220),
+                     variance=(2, 40), occupied=lambda x, y: True):
+    """Every mode moves toward its own point near centre by factor times the offset."""
+    cx, cy = centre
+    offsets = [(-centre_spread, -centre_spread), (centre_spread, -centre_spread),
+               (-centre_spread, centre_spread), (centre_spread, centre_spread)]
+
+    def cell(x, y):
+        modes = []
+        for m in range(4):
+            if not occupied(x, y):
+                modes.append((0, 0, 0, 0, 0, 0))
+                continue
+            fx, fy = factor if isinstance(factor, tuple) else (factor, factor)
+            vx = round(-fx * (x - cx - offsets[m][0]) * 256) + rng.randint(-jitter, jitter)
+            vy = round(-fy * (y - cy - offsets[m][1]) * 256) + rng.randint(-jitter, jitter)
+            modes.append((rng.randint(*existence), clamp_velocity(vx), clamp_velocity(vy),
+                          rng.randint(*variance), rng.randint(*variance), rng.randint(-12, 12)))
+        occupied_mass, free_mass = masses(rng, sum(mode[0] for mode in modes))
+        return raw_record(modes, occupied_mass, free_mass)
+    return cell
+
+
+# CASES
+
+def case_workload(rng):
+    # GATE 1.0 rather than its reset value, so the merge fills all four slots.
+    tiles = []
+    for _ in range(6):
+        field = converging_field(rng, (15.5, 15.5), 0.1, 1.5, 8, variance=(0, 3))
+        tiles.append((source_from(field), scene_evidence(rng), gm.Config(gate=0x10)))
+    return tiles
+
+
+def case_random(rng):
+    def mode():
+        e = rng.choice([0, 0, 1, 1, 2, 255, 255, rng.randint(0, 255), rng.randint(0, 255)])
+        span = rng.choice([2048, 1100, 300])
+        vx = clamp_velocity(rng.randint(-span, span))
+        vy = clamp_velocity(rng.randint(-span, span))
+        sxx = rng.choice([rng.randint(0, 255), rng.randint(240, 255), rng.randint(0, 30)])
+        syy = rng.choice([rng.randint(0, 255), rng.randint(240, 255), rng.randint(0, 30)])
+        return e, vx, vy, sxx, syy, rng.randint(-128, 127)
+
+    def cell(_x, _y):
+        return raw_record([mode() for _ in range(4)], rng.randint(0, 65535), rng.randint(0, 65535))
+
+    tiles = []
+    for _ in range(3):
+        config = random_config(rng, survival=rng.randint(128, 255))
+        tiles.append((source_from(cell), random_evidence(rng), config))
+    return tiles
+
+
+def case_overflow(rng):
+    tiles = []
+
+    # Cells within two of a lattice point move onto it, 100 candidates a target.
+    def lattice(spacing, reach):
+        def cell(x, y):
+            tx = spacing * round(x / spacing)
+            ty = spacing * round(y / spacing)
+            modes = []
+            for _m in range(4):
+                if abs(x - tx) > reach or abs(y - ty) > reach:
+                    modes.append((rng.randint(20, 200), rng.randint(-100, 100), rng.randint(-100, 100),
+                                  rng.randint(0, 30), rng.randint(0, 30), 0))
+                    continue
+                vx = 256 * (tx - x) + rng.randint(-100, 100)
+                vy = 256 * (ty - y) + rng.randint(-100, 100)
+                modes.append((rng.randint(20, 200), vx, vy, rng.randint(0, 30),
+                              rng.randint(0, 30), rng.randint(-5, 5)))
+            return raw_record(modes, rng.randint(0, 30000), rng.randint(0, 30000))
+        return cell
+
+    tiles.append((source_from(lattice(5, 2)), scene_evidence(rng), gm.Config()))
+    tiles.append((source_from(lattice(3, 1)), scene_evidence(rng),
+                  gm.Config(gate=0x08, prune=0x02)))
+
+    # Rows 3n+1 and 3n+2 send x mod 5 and (x div 5) mod 5 of their modes to row 3n,
+    # so the targets get 4 to 12 candidates.
+    def pairs(x, y):
+        moving = (0, x % 5, (x // 5) % 5)[y % 3]
+        modes = []
+        for m in range(4):
+            shift = -(y % 3) if m < moving else 0
+            vx = rng.randint(-100, 100)
+            vy = 256 * shift + rng.randint(-100, 100)
+            modes.append((rng.randint(20, 200), vx, vy, rng.randint(0, 30), rng.randint(0, 30), 0))
+        return raw_record(modes, rng.randint(0, 30000), rng.randint(0, 30000))
+
+    tiles.append((source_from(pairs), scene_evidence(rng), gm.Config(gate=0x01)))
+    return tiles
+
+
+def case_survival(rng):
+    def cell(x, y):
+        modes = []
+        for m in range(4):
+            e = rng.choice([1, 1, 2, 3, 255, rng.randint(1, 255)])
+            shift = rng.choice([-4, 0, 4]) if x < 0 or x > 31 or y < 0 or y > 31 else 0
+            modes.append((e, 256 * shift + rng.randint(-100, 100), rng.randint(-100, 100),
+                          rng.randint(0, 60), rng.randint(0, 60), rng.randint(-20, 20)))
+        return raw_record(modes, rng.randint(0, 65535), rng.randint(0, 65535))
+
+    tiles = []
+    for survival in (0xF3, 0x01, 0x00, 0x80, 0xFF):
+        tiles.append((source_from(cell), scene_evidence(rng),
+                      gm.Config(survival=survival, prune=rng.choice([0, 1, 8]))))
+    return tiles
+
+
+def case_converge_one(rng):
+    tiles = []
+
+    # Window of NW and the cells east and south of it moving in.
+    field = converging_field(rng, (7.5, 7.5), 0.2, 1.5, 8)
+    tiles.append((source_from(field), scene_evidence(rng), gm.Config()))
+
+    # Everything that can reach NW goes there.
+    field = converging_field(rng, (7.5, 7.5), 0.5, 1.5, 16)
+    tiles.append((source_from(field), scene_evidence(rng), gm.Config()))
+
+    # Only the west halo and the NE window moving in, the rest still.
+    def west_and_east(x, y):
+        if y < -2 or y > 17 or 0 <= x <= 15:
+            return still(rng)(x, y)
+        return converging_field(rng, (7.5, 7.5), 0.3, 1.0, 8)(x, y)
+    tiles.append((source_from(west_and_east), scene_evidence(rng), gm.Config(gate=0x20)))
+    return tiles
+
+
+def still(rng):
+    def cell(_x, _y):
+        modes = [(rng.randint(40, 200), rng.randint(-100, 100), rng.randint(-100, 100),
+                  rng.randint(2, 40), rng.randint(2, 40), rng.randint(-12, 12)) for _ in range(4)]
+        occupied_mass, free_mass = masses(rng, sum(mode[0] for mode in modes))
+        return raw_record(modes, occupied_mass, free_mass)
+    return cell
+
+
+def case_skewed(rng):
+    tiles = []
+
+    # North pair: rows up to 19 move north into 0 to 15, the south is empty.
+    field = converging_field(rng, (15.5, 7.5), (0.2, 0.5), 1.0, 8,
+                             occupied=lambda x, y: y <= 19)
+    tiles.append((source_from(field), scene_evidence(rng), gm.Config()))
+
+    # Diagonal pair NW and SE.
+    north_west = converging_field(rng, (7.5, 7.5), 0.5, 1.0, 8)
+    south_east = converging_field(rng, (23.5, 23.5), 0.5, 1.0, 8)
+
+    def diagonal(x, y):
+        if x + y <= 31:
+            return north_west(x, y)
+        return south_east(x, y)
+    tiles.append((source_from(diagonal), scene_evidence(rng), gm.Config()))
+
+    # West pair NW and SW.
+    field = converging_field(rng, (7.5, 15.5), (0.5, 0.1), 1.0, 8,
+                             occupied=lambda x, y: x <= 19)
+    tiles.append((source_from(field), scene_evidence(rng), gm.Config()))
+    return tiles
+
+
+CONFIG_SEQUENCE = (
+    gm.Config(),
+    gm.Config(noise_x=0x30, noise_y=0x00, survival=0x60, gate=0x08, decay=0x40,
+              birth_threshold=0x00, birth_factor=0xFF, birth_variance=0x60, prune=0x30),
+    gm.Config(noise_x=0x00, noise_y=0xFF, survival=0xFF, gate=0xFF, decay=0xFF,
+              birth_threshold=0xFF, birth_factor=0x01, birth_variance=0x00, prune=0x00),
+    gm.Config(noise_x=0x11, noise_y=0x22, survival=0xC0, gate=0x02, decay=0x00,
+              birth_threshold=0x10, birth_factor=0xC0, birth_variance=0xFF, prune=0x80),
+)
+
+
+def case_config_change(rng):
+    field = converging_field(rng, (15.5, 15.5), 0.1, 1.5, 64, variance=(0, 30))
+    source = source_from(field)
+    evidence = scene_evidence(rng)
+    return [(source, evidence, config) for config in CONFIG_SEQUENCE]
+
+
+def case_empty(rng):
+    def cell(_x, _y):
+        # Existence zero with junk in the other fields, which must be ignored.
+        modes = [(0, rng.randint(-2048, 2047), rng.randint(-2048, 2047), rng.randint(0, 255),
+                  rng.randint(0, 255), rng.randint(-128, 127)) for _ in range(4)]
+        return raw_record(modes, rng.randint(0, 65535), rng.randint(0, 65535))
+
+    tiles = []
+    for number in range(6):
+        config = CONFIG_SEQUENCE[number % 4] if number < 4 else random_config(rng)
+        tiles.append((source_from(cell), scene_evidence(rng), config))
+    return tiles
+
+
+def case_sametwo(rng):
+    def quantized_field(shift_choices, step, variances):
+        def cell(x, y):
+            sx = rng.choice(shift_choices)
+            sy = rng.choice(shift_choices)
+            modes = []
+            for _m in range(4):
+                vx = 256 * sx + step * rng.randint(-2, 2)
+                vy = 256 * sy + step * rng.randint(-2, 2)
+                modes.append((rng.choice([rng.randint(1, 255), 40, 40, 64]), vx, vy,
+                              rng.choice(variances), rng.choice(variances), rng.randint(-3, 3)))
+            return raw_record(modes, rng.randint(0, 30000), rng.randint(0, 30000))
+        return cell
+
+    def light_evidence(_partition, _index):
+        return rng.randint(0, 200), rng.randint(0, 40)
+
+    # Modes 0 and 1 stay apart (D 4096, V 17) and mode 2 sits midway (D 1024 to both).
+    def tie_or_quantized(x, y):
+        if (x + y) % 3:
+            return quantized_field([0], 32, [0, 1, 2, 3])(x, y)
+        modes = [(rng.randint(1, 255), vx, 16 * (x % 2), 4, 4, rng.randint(-3, 3))
+                 for vx in (-32, 32, 0)]
+        modes.append((rng.randint(1, 255), 32 * rng.randint(-2, 2), 0, 4, 4, 0))
+        return raw_record(modes, rng.randint(0, 30000), rng.randint(0, 30000))
+
+    tiles = []
+    tiles.append((source_from(tie_or_quantized),
+                  evidence_from(light_evidence),
+                  gm.Config(noise_x=0, noise_y=0, gate=0x04, prune=0x01)))
+    tiles.append((source_from(quantized_field([-1, 0, 0, 1], 32, [0, 1, 2, 4])),
+                  evidence_from(light_evidence),
+                  gm.Config(noise_x=0, noise_y=0, gate=0x04, prune=0x01)))
+    tiles.append((source_from(quantized_field([-1, 0, 1], 48, [0, 4, 8, 16])),
+                  evidence_from(light_evidence),
+                  gm.Config(noise_x=1, noise_y=0, gate=0x10, prune=0x00)))
+    return tiles
+
+
+CASES = {
+    "workload": (case_workload, 101),
+    "random": (case_random, 102),
+    "overflow": (case_overflow, 103),
+    "survival": (case_survival, 104),
+    "converge_one": (case_converge_one, 105),
+    "skewed": (case_skewed, 106),
+    "config_change": (case_config_change, 107),
+    "empty": (case_empty, 108),
+    "sametwo": (case_sametwo, 109),
+}
+
+
+# OUTPUT
+
+def write_hex(path, values, digits, what):
+    with open(path, "w") as handle:
+        handle.write(f"// Generated by {COMMAND}; do not edit.\n")
+        handle.write(f"// {what}\n")
+        for value in values:
+            assert 0 <= value < 1 << (4 * digits)
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def write_case(directory, tiles):
+    os.makedirs(directory, exist_ok=True)
+    results, total, per_tile = gm.process(tiles)
+    write_hex(os.path.join(directory, "src.hex"),
+              [beat for source, _e, _c in tiles for beat in source], 64, "source beats")
+    write_hex(os.path.join(directory, "evd.hex"),
+              [beat for _s, evidence, _c in tiles for beat in evidence], 16, "evidence beats")
+    write_hex(os.path.join(directory, "cfg.hex"),
+              [config.to_word() for _s, _e, config in tiles], 18,
+              "configuration per super-tile: NOISE, SURVIVAL, GATE, DECAY, BIRTH, PRUNE")
+    write_hex(os.path.join(directory, "res.hex"), results, 64, "expected result beats")
+    write_hex(os.path.join(directory, "info.hex"),
+              [len(tiles), total.vanished, total.overflow, total.candidates], 8,
+              "super-tiles, VANISHED, OVERFLOW, candidates reaching binning")
+    return total, per_tile
+
+
+def summary(name, tiles, total, per_tile):
+    count = len(tiles)
+    busiest = max(max(words) for _counts, words in per_tile)
+    lines = [
+        f"{name}: {count} super-tiles, "
+        f"candidates per destination {total.candidates / (1024 * count):.3f}, "
+        f"binned {total.binned}, vanished {total.vanished}, overflow {total.overflow}, "
+        f"busiest partition {busiest} words",
+        f"  per super-tile candidates/cell "
+        + " ".join(f"{counts.candidates / 1024:.2f}" for counts, _w in per_tile)
+        + ", words per partition "
+        + " ".join("/".join(str(w) for w in words) for _c, words in per_tile),
+        f"  merges {total.merges} into slots {total.merged_into}, placed {total.placed}, "
+        f"evictions {total.evictions} (B0 drops {total.b0_drops}, equal {total.equal_evictions}), "
+        f"gate ties {total.gate_ties}, same-beat pairs {total.same_beat_pairs}",
+        f"  births {total.births}, prunes {total.prunes}, clipped evidence {total.clipped_evidence}, "
+        f"saturated variance {total.saturated_sxx}, saturated covariance {total.saturated_sxy}",
+    ]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("names", nargs="*", default=list(CASES))
+    arguments = parser.parse_args()
+    for name in arguments.names:
+        generate, seed = CASES[name]
+        tiles = generate(random.Random(seed))
+        total, per_tile = write_case(os.path.join(arguments.out, name), tiles)
+        print(summary(name, tiles, total, per_tile))
+        if name == "workload":
+            print(f"FIGURE candidates_per_cell {total.candidates / (1024 * len(tiles)):.3f}")
+
+
+if __name__ == "__main__":
+    main()
