@@ -1,0 +1,96 @@
+BUILD := build
+THREADS ?= 4
+SHELL := /bin/bash
+
+-include tools/tools.mk
+-include model/cases.mk
+
+.PHONY: all grid_tile grid_filter FORCE
+all: grid_filter
+
+# SOURCES
+RTL_common := $(sort $(wildcard rtl/common/*.sv))
+RTL_grid_tile := $(RTL_common) $(sort $(wildcard rtl/grid_tile/*.sv))
+RTL_grid_filter := $(RTL_grid_tile) $(sort $(wildcard rtl/grid_filter/*.sv))
+PARAMETERS_grid_tile := MERGE_LANES 2 INTERLEAVE 8
+PARAMETERS_grid_filter :=
+BLACKBOXES_grid_tile :=
+BLACKBOXES_grid_filter := grid_tile
+BLOCKS_grid_tile :=
+BLOCKS_grid_filter := grid_tile
+
+FLOW_common := $(filter-out flow/common/picture.tcl,$(sort $(wildcard flow/common/*.tcl)))
+SDC_common := /opt/signoff/sdc.tcl
+
+# CONTENT STAMPS
+# A stage runs again only when the checksum of its input files or of its command differs from
+# the one recorded at its last good run, so a rebuilt but unchanged netlist stops the rebuild.
+# $(call stage,STAMP,INPUT FILES,COMMAND)
+define stage
+	@mkdir -p $(dir $(1))
+	@sum=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-32 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	  echo "$(basename $(1)): inputs unchanged"; \
+	else \
+	  rm -f $(1); start=$$(date +%s); echo "$(basename $(1)): running"; \
+	  if $(3); then \
+	    echo "$$sum" > $(1); \
+	    echo "$(basename $(1)): done in $$(( $$(date +%s) - start )) s" | tee $(basename $(1)).time; \
+	  else \
+	    echo "$(basename $(1)): failed, see its log"; exit 1; \
+	  fi; \
+	fi
+endef
+
+# Environment of every step of one level.
+level_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+  RTL_FILES="$(RTL_$(1))" PARAMETERS="$(PARAMETERS_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+  SDC=constraints/$(1).func.sdc
+
+# SYNTHESIS
+# The top reads the slow timing view of the placed partition.
+$(BUILD)/grid_tile/synth.stamp: FORCE
+	$(call stage,$@,$(RTL_grid_tile) constraints/grid_tile.*.sdc $(SDC_common) tools/synth.tcl flow/common/libraries.tcl,$(call level_env,grid_tile) $(call synthesize,grid_tile))
+
+$(BUILD)/grid_filter/synth.stamp: $(BUILD)/grid_tile/views.stamp FORCE
+	$(call stage,$@,$(RTL_grid_filter) constraints/grid_filter.*.sdc $(SDC_common) tools/synth.tcl flow/common/libraries.tcl $(BUILD)/grid_tile/grid_tile_slow.lib,$(call level_env,grid_filter) BLOCK_LIBERTY=$(BUILD)/grid_tile/grid_tile_slow.lib $(call synthesize,grid_filter))
+
+# LAYOUT STAGES
+# Each stage restarts from the database of the one before it.
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.stamp FORCE
+	$(call stage,$@,$(BUILD)/$*/synth.v constraints/$*.*.sdc $(FLOW_common) flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl $(wildcard flow/$*/pin_order.tcl) $(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib $(BUILD)/$(block)/$(block)_fast.lib),$(call level_env,$*) $(call lay_out,$*,flow/$*/floorplan.tcl,floorplan))
+
+$(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.stamp FORCE
+	$(call stage,$@,$(BUILD)/$*/floorplan.odb constraints/$*.func.sdc $(FLOW_common) flow/$*/setup.tcl flow/$*/place.tcl,$(call level_env,$*) $(call lay_out,$*,flow/$*/place.tcl,place))
+
+$(BUILD)/%/clock.stamp: $(BUILD)/%/place.stamp FORCE
+	$(call stage,$@,$(BUILD)/$*/place.odb constraints/$*.func.sdc $(FLOW_common) flow/$*/setup.tcl flow/$*/clock.tcl,$(call level_env,$*) $(call lay_out,$*,flow/$*/clock.tcl,clock))
+
+# PARTITION VIEWS
+# Each corner's timing view is written in a session of its own, with ideal port drivers.
+VIEW_STAGE := place
+$(BUILD)/grid_tile/views.stamp: $(BUILD)/grid_tile/$(VIEW_STAGE).stamp FORCE
+	$(call stage,$@,$(BUILD)/grid_tile/$(VIEW_STAGE).odb constraints/grid_tile.func.sdc $(FLOW_common) flow/grid_tile/setup.tcl flow/grid_tile/views.tcl,$(foreach corner,slow fast typical,$(call level_env,grid_tile) VIEW_STAGE=$(VIEW_STAGE) CORNER=$(corner) $(call lay_out,grid_tile,flow/grid_tile/views.tcl,views.$(corner)) &&) true)
+
+# PICTURES
+# The layout tool draws none, so the open one renders the placed DEF.
+$(BUILD)/%/place.png: $(BUILD)/%/place.stamp flow/common/picture.tcl
+	DESIGN=$* BUILD_DIR=$(BUILD)/$* STAGE=place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+# LEVEL TARGETS
+$(foreach level,grid_tile grid_filter,$(foreach step,synth floorplan place clock,$(eval $(level)-$(step): $(BUILD)/$(level)/$(step).stamp)))
+grid_tile-views: $(BUILD)/grid_tile/views.stamp
+grid_tile: grid_tile-place grid_tile-views
+grid_filter: grid_filter-place
+%-picture: $(BUILD)/%/place.png ;
+.PHONY: $(foreach level,grid_tile grid_filter,$(level)-synth $(level)-floorplan $(level)-place $(level)-clock) grid_tile-views
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+.SECONDARY:
+FORCE:
+
+# CHECKS
+check-%: $(BUILD)/%/place.stamp
+	DESIGN=$* STAGE_DB=$(BUILD)/$*/place.odb $(LAYOUT_SESSION) scripts/floorplan_check.tcl 2>&1 | grep -v '^read \|generated-by' | tee $(BUILD)/$*/floorplan_check.rpt; exit $${PIPESTATUS[0]}

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $repo flow common report.tcl]
+open_stage floorplan
+
+# FIRST PLACEMENT
+# A quick placement without timing gives the flops the places by which the chains are stitched.
+# The pclk flops have a chain of their own, so that no chain crosses between the clocks.
+global_placement -density 0.70 -skip_io
+set apb_flops [scan_flops_of_clock pclk]
+set core_flops [scan_flops_of_clock clk_core]
+set stray [expr {[llength [scan_flops]] - [llength $apb_flops] - [llength $core_flops]}]
+if {$stray != 0} {
+  error "place: $stray scan flops are on neither clock"
+}
+
+# Top chain 4k + j enters partition k through its chains 2j and 2j + 1, and the top's own core
+# flops follow the partition's output of chain 2j + 1. Chain 15 would then mix the clocks, so
+# partition 3's chains 6 and 7 move behind its chain 5 on top chain 14, and chain 15 holds the
+# pclk flops alone.
+set block [ord::get_db_block]
+set tile3 [$block findInst u_tile3]
+[$tile3 findITerm {scan_in[6]}] disconnect
+[$tile3 findITerm {scan_in[6]}] connect [output_net $tile3 {scan_out[5]}]
+set heads {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  set partition [expr {$chain / 4}]
+  set link [expr {$chain == 14 ? 7 : 2 * ($chain % 4) + 1}]
+  lappend heads [output_net [$block findInst u_tile$partition] "scan_out\[$link\]"]
+}
+stitch_scan_chains $core_flops $heads [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { format {scan_out[%d]} $chain }]
+stitch_scan_chains $apb_flops [list [port_net {scan_in[15]}]] {scan_out[15]}
+
+# TIMING-DRIVEN PLACEMENT
+# The top's logic lies in a spine 43 um wide and 297 um tall, so its paths carry long wires. At
+# normal effort, repair stopped 84 ps short on paths of deep logic and wire.
+set_effort high
+global_placement -timing_driven -routability_driven -density 0.70 -skip_initial_place
+
+# REPAIR
+# scan_en is held by case analysis, so its net needs -case_ports to get a buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+save_stage place
