@@ -214,8 +214,10 @@ The result replaces Hj. Slots never move: an output mode stays in the slot
 where it was first placed.
 
 The recurrence takes several cycles at the slow corner, so each merge lane
-interleaves INTERLEAVE cells in rotation (8, within the allowed 4 to 8) and
-cuts the loop into exactly that many register stages. Step k of a cell then
+interleaves INTERLEAVE cells in rotation and cuts the loop into exactly
+that many register stages. The timing study put the loop at eight stages
+(the plan allowed 4 to 8), so INTERLEAVE is 8, and elaboration stops on any
+other value. Step k of a cell then
 follows step k-1 of the same cell by INTERLEAVE cycles, and the lane still
 takes one candidate step every cycle. A cell always takes eight steps, with
 slots beyond its count as bubbles.
@@ -230,8 +232,9 @@ zo + zf > 255, zf is taken as 255 - zo.
 1. Predicted masses: op = min(255, E0 + E1 + E2 + E3) and
    fp = min((P * DECAY) >> 8, 255 - op), then up = 256 - op - fp and
    uz = 256 - zo - zf.
-2. Masses: occupied = min(65535, op * zo + op * uz + up * zo) and
-   free = min(65535, fp * zf + fp * uz + up * zf). The conflicting products
+2. Masses: occupied = op * zo + op * uz + up * zo and
+   free = fp * zf + fp * uz + up * zf. Because op + fp + up = 256 and
+   zo + zf <= 255, neither exceeds 65,535. The conflicting products
    op * zf and fp * zo are left to the unknown mass.
 3. Existence: each mode gets E' = (E * (256 - zf)) >> 8.
 4. Birth: with S = min(255, sum of the E'), if zo > S + BIRTH_THRESHOLD and a
@@ -381,3 +384,147 @@ B0 provisions
   lane's decision registers.
 * Change 2 (top): the ready threshold moves from 8 to 12 free entries. The
   compare sits alone in its register stage beside the FIFOs.
+
+Floorplan and sizes
+-------------------
+
+Both levels are sized from their first synthesis at full size. The figures
+below are from the placed databases, before the clock tree and spares.
+
+Partition
+~~~~~~~~~
+
+=====================================  ===========================
+item                                   value
+=====================================  ===========================
+synthesized cells (registers)          72,862 (25,878)
+standard-cell area after synthesis     12,521 um2
+scan flops (SDFH for DFFHQN)           +0.073 um2 a flop, +1,887 um2
+placed cell area (taps, repair)        15,090 um2
+expected at the end (spares 2%,        about 16,300 um2
+clock tree and hold buffers 6%)
+core                                   284.04 x 143.64 um
+die                                    285.00 x 144.60 um
+placeable area (rows outside macro     27,864 um2
+halos)
+utilization, placed and expected       54.2% and about 58.5%
+=====================================  ===========================
+
+The sixteen bin banks stand in two rows of eight along the long edges,
+buffer 0 in the north row and buffer 1 in the south row, with bank k of both
+buffers in the same column. Banks 2j and 2j + 1 face each other across a pin
+channel of 10 um, so a row is 4 x (2 x 16.72 + 10 + 1.08) - 1.08 = 176.9 um
+long. Between the rows lies a band of 59.6 um, and at the spine end a region
+of 107 um holds the rest of the lanes, the evidence macro (north-east corner)
+and the port registers. Every port is on the east edge, within 58 um of the
+south-east corner.
+
+The partition is mirrored about its x axis at the top, so its M4 pins stay on
+track only if the die height less twice the M4 track offset (0.012 um) is a
+whole number of M4 pitches (0.048 um). With a core margin of 0.48 um that
+holds for a row count of 4 modulo 8.
+
+The partition is below 62% because the top must be 2:1. Its height sets the
+die height and its width the spine (see below), and the partition that holds
+its cells at 62% (282.8 x 142.4 um) leaves a 43 um spine in which the top's
+logic stood at 64.6% already at placement.
+
+Top
+~~~
+
+The die height is two partitions, the channel between them, the north margin
+and two core margins. The width is twice the height, and the spine takes
+what the partitions leave:
+
+  spine = 4 Hp - 2 Wp + 2 (channel + north margin + core margin)
+
+=====================================  ===========================
+item                                   value
+=====================================  ===========================
+synthesized cells (registers)          31,449 (11,303)
+standard-cell area after synthesis     5,432 um2
+placed cell area (taps, repair)        6,881 um2
+die                                    619.92 x 309.96 um
+core margin, channel, north margin     1.08, 9.18, 9.18 um
+spine                                  47.75 um
+placeable area (spine rows outside     12,597 um2
+FIFO halos)
+utilization, placed and expected       54.6% and about 60%
+=====================================  ===========================
+
+The partitions are placed R0 (NW, ``u_tile0``), MY (NE), MX (SW) and R180
+(SE), so that their port regions meet at the middle of the spine. Each
+candidate FIFO stands in the spine against its partition, just beyond that
+partition's port region, with its pins facing the middle of the spine. No
+FIFO is mirrored about its x axis, for the same track reason as above. The
+channel and the north margin are soft placement blockages outside the spine,
+so they take repair buffers but no logic.
+
+The north-edge pins span 120 um centred on the spine, on M5 and M7, in the
+order of the pin order file (``flow/grid_filter/pin_order.tcl``). The west
+pins enter the channel between the western partitions on M4 and M6.
+
+Scan chains
+~~~~~~~~~~~
+
+The partition has 8 chains. The top's chain 4k + j runs through chains 2j
+and 2j + 1 of partition k and then through a share of the top's core flops.
+Chain 15 would then mix the clocks, so partition 3's chains 6 and 7 are
+joined behind its chain 5 on top chain 14, and top chain 15 holds the pclk
+flops alone. Chains are cut by location after the first placement, and none
+ends on the first stage of a synchronizer.
+
+Partition budgets
+-----------------
+
+A partition port budget is the time that the top spends outside the port,
+counted from the mean clock arrival. It is set by the top floorplan: a top
+register in the spine (SDFHx1, clock to QN 66 to 80 ps at SS with the 5%
+derate) lies at most about 80 um from the pin that it serves, because the
+port region is 58 um long and the spine registers sit within about 25 um of
+the partition edge. Buffered wire on M4 and M5 costs about 0.8 ps/um at SS,
+so a register-to-pin path takes about 80 + 65 = 145 ps. The reset and the
+result ready are such paths. The candidate and evidence words also pass the
+FIFO's prefetch select and the dispatch skid buffer, and the ready and valid
+outputs feed the top's skid buffers and FIFO read logic before a register.
+
+The table gives the worst time measured on the placed top at SS, with ideal
+clocks, and the budget, which leaves about 5% over it.
+
+=========================  =========  ===============  ==========
+ports                      direction  top time (ps)    budget (ps)
+=========================  =========  ===============  ==========
+cand_valid, cand_data      in         285              300
+evd_valid, evd_data        in         305              320
+res_ready, scan_in         in         178              200
+rst_core_n                 in         144              160
+cand_ready                 out        491              500
+evd_ready                  out        466              480
+res_valid, res_data        out        361              380
+sts_*, scan_out            out        181              200
+=========================  =========  ===============  ==========
+
+The partition then keeps 508 ps for a candidate word from its pins to its
+first register, and 308 ps from its cand_ready register to the pin. The
+shift mode uses the same budgets, since the same top registers drive the
+ports.
+
+Power grid and bumps
+--------------------
+
+The partition's grid has M1 and M2 rails, vertical M5 straps and horizontal
+M6 straps at a pitch of 5.4 um. The M6 straps are its supply pins, and the M5
+straps drop onto the SRAMs' M4 supply pins. The top adds M7 straps at 10.8 um
+over the whole die, which drop onto the partitions' M6 pins, and an M8/M9
+mesh of 1.6 um straps at 10.8 um for each rail.
+
+Supply enters only at the bumps. Each rail has a bump every 50 um in x and y,
+and the two rails are interleaved 25 um apart in x:
+
+* VDD bumps at (25 + 50 i, 25 + 50 j) um, i = 0 to 11, j = 0 to 5
+* VSS bumps at (50 + 50 i, 25 + 50 j) um, i = 0 to 11, j = 0 to 5
+
+A bump pad is 16 um square. Its feed points are the M9 straps of its own rail
+that cross the pad, each at the bump's height and 6 um above and below it.
+The static IR-drop limit of 3% per rail is split as 2.4% for the top and
+0.6% for the partition.
