@@ -14,13 +14,9 @@ if {$stray != 0} {
 }
 
 # Top chain 4k + j enters partition k through its chains 2j and 2j + 1, and the top's own core
-# flops follow the partition's output of chain 2j + 1. Chain 15 would then mix the clocks, so
-# partition 3's chains 6 and 7 move behind its chain 5 on top chain 14, and chain 15 holds the
-# pclk flops alone.
+# flops follow the partition's output of chain 2j + 1. The RTL puts partition 3's chains 6 and 7
+# behind its chain 5 on top chain 14, so chain 15 holds the pclk flops alone.
 set block [ord::get_db_block]
-set tile3 [$block findInst u_tile3]
-[$tile3 findITerm {scan_in[6]}] disconnect
-[$tile3 findITerm {scan_in[6]}] connect [output_net $tile3 {scan_out[5]}]
 set heads {}
 for {set chain 0} {$chain < 15} {incr chain} {
   set partition [expr {$chain / 4}]

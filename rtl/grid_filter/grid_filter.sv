@@ -263,14 +263,20 @@ module grid_filter #(
 
   // PARTITIONS
   // Top scan chain 4k + j runs through chains 2j and 2j + 1 of partition k
-  // in series. The partition outputs of odd chains and the top scan outputs
-  // are joined when the chains are stitched after placement.
+  // in series. Chain 15 holds the pclk flops alone, so partition 3's chains
+  // 6 and 7 follow its chain 5 on top chain 14. The partition outputs of odd
+  // chains and the top scan outputs are joined when the chains are stitched
+  // after placement.
   logic [3:0][7:0] tile_scan_in;
   logic [3:0][7:0] tile_scan_out;
 
   for (genvar k = 0; k < 4; k++) begin : g_scan
     for (genvar j = 0; j < 4; j++) begin : g_chain
-      assign tile_scan_in[k][2 * j] = scan_in[4 * k + j];
+      if (k == 3 && j == 3) begin : g_behind
+        assign tile_scan_in[k][2 * j] = tile_scan_out[k][2 * j - 1];
+      end else begin : g_head
+        assign tile_scan_in[k][2 * j] = scan_in[4 * k + j];
+      end
       assign tile_scan_in[k][2 * j + 1] = tile_scan_out[k][2 * j];
     end
   end
