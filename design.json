@@ -68,21 +68,22 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=2",
-      "+test=core_reset +seed=3",
-      "+test=apb_reset",
+      "+test=reset_core +seed=4",
+      "+test=reset_apb",
       "+test=overflow",
       "+test=survival",
       "+test=threshold",
-      "+test=config_change",
+      "+test=config",
       "+test=converge_one",
       "+test=skewed",
       "+test=empty",
-      "+test=sametwo +seed=4"
-    ]
+      "+test=sametwo +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/grid_model.py",

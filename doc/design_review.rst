@@ -242,7 +242,7 @@ Review of the specification
        keep their other fields.
      - low
      - Pruning clears every mode whose existence is zero.
-     - ``+test=random`` (random PRUNE and evidence)
+     - ``+test=stalls`` (the random case, with random PRUNE and evidence)
    * - 9
      - An APB access right after the reset ends, and reset pulses shorter
        than a clock, were not specified.

@@ -100,7 +100,9 @@ APB transfers
 
 An access takes the setup phase and two cycles of access phase, so it has
 one wait state: ``apb_pready`` is low in the first cycle with ``apb_penable``
-high and high in the second, for one cycle. Read data and ``apb_pslverr`` are valid while
+high and high in the second, for one cycle. The one exception is an
+access that starts while the register block is still leaving an APB reset,
+which is held with extra wait states until the reset has ended. Read data and ``apb_pslverr`` are valid while
 ``apb_pready`` is high. An access to an address that the table does not name,
 or a write to a read-only register, ends with ``apb_pslverr`` high, and a
 write there changes nothing.

@@ -270,8 +270,8 @@ reset. With two-stage synchronizers a round takes at most about 130 clk_core
 cycles, and a write waits at most two rounds.
 
 A write that completes at least 400 clk_core cycles before a super-tile's
-first source beat, or before the end of a core reset plus 400 cycles,
-applies to that super-tile. One that completes later applies to that
+first source beat applies to that super-tile, and one that completes before
+``rst_core_n`` rises applies to the first super-tile after that core reset. One that completes later applies to that
 super-tile or to a later one. The status registers lag the core by at most
 400 clk_core cycles.
 
@@ -314,7 +314,8 @@ A core reset is also the fabric adapter's reset. A sender that holds a beat
 when ``rst_core_n`` falls drops it, with its valid, and starts again at beat 0
 of a new super-tile after the reset. The hold rule of the streams does not
 apply across a core reset, and the engine likewise drops ``res_valid``
-without a transfer.
+without a transfer. A result beat that transfers between the fall of
+``rst_core_n`` and the edge at which ``res_valid`` clears is a valid record.
 
 Core reset (``rst_core_n`` alone)
   Two clk_core edges after the reset input falls, the synchronized reset is

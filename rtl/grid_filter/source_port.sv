@@ -51,6 +51,10 @@ module source_port (
     end
   end
 
+  // Ready must be low one cycle after the registered FIFO compare, so two
+  // cycles after a FIFO reaches the threshold.
+  assert property (@(posedge clk) disable iff (logic_reset) fifo_low |=> !src_ready);
+
   skid_buffer #(
     .WIDTH(232)
   ) u_skid (
