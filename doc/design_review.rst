@@ -68,7 +68,8 @@ First review of the plan
      - high
      - The MUX2 spare is an AO22x1 with an INVx1 on its select, placed
        together.
-     - spare map script (not yet written)
+     - spare map (``make spare-map-grid_tile``, ``make spare-map-grid_filter``),
+       which counts the pair
    * - 7
      - A 32 um spine holds the top's registers at about 72 to 80% once taps,
        spares and repair are added.
@@ -114,7 +115,8 @@ First review of the plan
      - medium
      - Distance is routing length from every placed cell. Grid of about
        25 um, a cluster in each pin channel and beside each FIFO compare.
-     - spare map script (not yet written)
+     - spare map, which measures every placed cell's Manhattan distance to
+       each kind
    * - 14
      - A grid consistent from tile to tile averages at most four candidates
        per destination, so it never reaches the stated five.

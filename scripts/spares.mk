@@ -1,0 +1,11 @@
+# SPARE MAP
+# The map is checked on the placed database unless another stage is named (SPARE_STAGE=clock).
+# The script writes its own report, so a run that stops early leaves none and fails here.
+SPARE_STAGE ?= place
+
+.PHONY: spare-map-grid_tile spare-map-grid_filter
+spare-map-grid_tile spare-map-grid_filter: spare-map-%: $(BUILD)/%/$(SPARE_STAGE).stamp
+	rm -f $(BUILD)/$*/spare_map.rpt $(BUILD)/$*/spare_map.csv
+	DESIGN=$* STAGE_DB=$(BUILD)/$*/$(SPARE_STAGE).odb $(LAYOUT_SESSION) scripts/spare_map.tcl > $(BUILD)/$*/spare_map.log 2>&1; \
+	status=$$?; cat $(BUILD)/$*/spare_map.rpt || exit 1; \
+	test $$status -eq 0 && grep -q '^spare map: pass$$' $(BUILD)/$*/spare_map.rpt
