@@ -78,7 +78,8 @@
   "model": "model/grid_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

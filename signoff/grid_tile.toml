@@ -24,6 +24,12 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
 
+# The partition is tested where it stands, in the top's bench, which needs
+# the top's FIFO macro too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
