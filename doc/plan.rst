@@ -324,7 +324,9 @@ Core reset (``rst_core_n`` alone)
   partitions through a pipelined synchronous reset. Every beat that was
   accepted and every result not yet transferred is discarded, the beat
   counters of all three streams return to zero, and the status counters
-  return to zero. After release the core takes a fresh copy of the
+  return to zero. The handshake stops while the core is in reset, so the
+  status registers keep their last values until the first refresh after the
+  reset ends, at most 400 clk_core cycles after it. After release the core takes a fresh copy of the
   configuration from the register block, so the APB settings stay in force
   without a new write. ``src_ready`` and ``evd_ready`` rise only after that
   copy has arrived and every partition has left reset. All three streams then

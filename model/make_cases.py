@@ -247,6 +247,43 @@ def case_skewed(rng):
     return tiles
 
 
+def case_backlog(rng):
+    # Modes a loaded cell carries, by x mod 16. The light cells 8 to 10 let the lane
+    # queues drain while the beats keep coming, so the prior-mass word of x mod 16 = 11
+    # reaches its queue while the word of x mod 16 = 7 still waits behind full lanes.
+    modes_along_row = [4] * 8 + [0, 2, 1, 4] + [4] * 4
+
+    def cell(x, y):
+        count, shift = 0, 0
+        # SW, its west halo and the SE cells that move into it
+        if 16 <= y <= 31:
+            if 0 <= x <= 15:
+                count = modes_along_row[x]
+            elif -4 <= x <= -1:
+                count, shift = 4, 4
+            elif 16 <= x <= 19:
+                count, shift = 4, -4
+        # NE, its east halo and the NW cells that move into it
+        elif 0 <= y <= 15:
+            if 16 <= x <= 31:
+                count = modes_along_row[x - 16]
+            elif 32 <= x <= 35:
+                count, shift = 4, -4
+            elif 12 <= x <= 15:
+                count, shift = 4, 4
+        modes = []
+        for m in range(4):
+            if m >= count:
+                modes.append((0, 0, 0, 0, 0, 0))
+                continue
+            modes.append((rng.randint(40, 220), 256 * shift + rng.randint(-60, 60), rng.randint(-60, 60),
+                          rng.randint(2, 40), rng.randint(2, 40), rng.randint(-12, 12)))
+        occupied_mass, free_mass = masses(rng, sum(mode[0] for mode in modes))
+        return raw_record(modes, occupied_mass, free_mass)
+
+    return [(source_from(cell), scene_evidence(rng), gm.Config())]
+
+
 CONFIG_SEQUENCE = (
     gm.Config(),
     gm.Config(noise_x=0x30, noise_y=0x00, survival=0x60, gate=0x08, decay=0x40,
@@ -325,6 +362,7 @@ CASES = {
     "survival": (case_survival, 104),
     "converge_one": (case_converge_one, 105),
     "skewed": (case_skewed, 106),
+    "backlog": (case_backlog, 110),
     "config_change": (case_config_change, 107),
     "empty": (case_empty, 108),
     "sametwo": (case_sametwo, 109),
