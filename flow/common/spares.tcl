@@ -330,13 +330,13 @@ foreach cluster $clusters {
       }
       if {$kind eq "mux2"} {
         set select [odb::dbInst_create $spare_block [$db findMaster [dict get $spare_masters select]] ${prefix}_mux2_${index}_select]
-        set inverted [odb::dbNet_create $spare_block ${prefix}_mux2_${index}_select]
+        set inverted [odb::dbNet_create $spare_block ${prefix}_mux2_${index}_select_n]
         [$select findITerm A] connect $low
         [$select findITerm Y] connect $inverted
         [$inst findITerm A2] connect $inverted
         lappend group $select
         lappend kept_cells ${prefix}_mux2_${index}_select
-        lappend kept_nets ${prefix}_mux2_${index}_select
+        lappend kept_nets ${prefix}_mux2_${index}_select_n
       }
       if {$kind ne "flop"} {
         lappend kept_cells [$inst getName]
