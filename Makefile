@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 -include tools/tools.mk
 -include model/cases.mk
+-include model/tile_cases.mk
 
 .PHONY: all grid_tile grid_filter FORCE
 all: grid_filter

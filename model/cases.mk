@@ -16,4 +16,4 @@ model-test:
 cases-check: model-test
 	rm -rf $(CASES_SCRATCH)
 	$(MODEL_PYTHON) model/make_cases.py --out $(CASES_SCRATCH) > /dev/null
-	diff -r -q -x README.rst $(CASES_SCRATCH) $(CASES_DIR)
+	diff -r -q -x README.rst -x 'tile_*' $(CASES_SCRATCH) $(CASES_DIR)

@@ -68,3 +68,10 @@ output_ns = [0.0, 0.20]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
+
+# PARTITION BENCH
+# Drives the partition's own ports, which the top drives in one way only.
+[[extra_bench]]
+top = "grid_tile_tb"
+files = ["tb/grid_tile_tb.sv"]
+plusargs = ["+test=stream +seed=1", "+test=backpressure +seed=2", "+test=late_evidence +seed=3", "+test=reset +seed=4", "+test=dense +seed=5"]
