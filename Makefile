@@ -95,3 +95,7 @@ FORCE:
 # CHECKS
 check-%: $(BUILD)/%/place.stamp
 	DESIGN=$* STAGE_DB=$(BUILD)/$*/place.odb $(LAYOUT_SESSION) scripts/floorplan_check.tcl 2>&1 | grep -v '^read \|generated-by' | tee $(BUILD)/$*/floorplan_check.rpt; exit $${PIPESTATUS[0]}
+
+# OWN CHECKS
+include tools/checks.mk
+include scripts/checks.mk
