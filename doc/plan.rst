@@ -384,7 +384,10 @@ B0 provisions
   200 ps of setup slack on that enable at the slow corner. An 8-bit compare
   built from spare gates takes about seven gate levels plus the detours to
   its spares, so we aim at 400 ps and place a spare cluster beside each
-  lane's decision registers.
+  lane's decision registers. The change needs no signal that says whether
+  the four slots are full: when a slot is empty the target is that slot,
+  whose existence is zero, and a candidate's existence is never zero, so
+  the B0 enable is the A0 enable ANDed with C.E > E(target) in every case.
 * Change 2 (top): the ready threshold moves from 8 to 12 free entries. The
   compare sits alone in its register stage beside the FIFOs.
 
