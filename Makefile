@@ -99,3 +99,4 @@ check-%: $(BUILD)/%/place.stamp
 # OWN CHECKS
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/timing.mk
