@@ -100,3 +100,4 @@ check-%: $(BUILD)/%/place.stamp
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include scripts/ci.mk

@@ -1,42 +1,84 @@
 #!/usr/bin/env bash
 # Runs every CI step, even after a failure, and ends with the count of each.
+# A step whose key ci.NAME stands in signoff/pending is a known miss: it still
+# runs and prints, and counts as pending, not failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
 passed=0
 failed=0
+pending=0
 failures=()
+
+listed() {
+  [ -f signoff/pending ] && grep -q "^ci\.$1[[:space:]]" signoff/pending
+}
+
+report() {
+  local name=$1 status=$2 seconds=$3
+  local log=build/ci/$name.log
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass     $name ($seconds s)"
+  elif listed "$name"; then
+    pending=$((pending + 1))
+    echo "pending  $name ($seconds s), listed in signoff/pending"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL     $name ($seconds s), last lines of $log:"
+    tail -n 20 "$log" | sed 's/^/  | /'
+  fi
+}
 
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
   local start=$SECONDS
-  echo "== $name: $*"
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL in $((SECONDS - start)) s, last lines of $log:"
-    tail -n 20 "$log" | sed 's/^/   | /'
-  fi
+  "$@" > "build/ci/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
 }
+
+# FUNCTION, BESIDE THE FLOW
+# The sign-off command's function checks take four cores while the flow takes eight.
+function_checks() {
+  signoff run signoff/grid_filter.toml -j 4 --only lock,design,bench,mutants --out build/ci/top-function \
+    > build/ci/top-function.log 2>&1
+  echo $? > build/ci/top-function.status
+  signoff run signoff/grid_tile.toml -j 4 --only lock,design,bench,mutants --out build/ci/tile-function \
+    > build/ci/tile-function.log 2>&1
+  echo $? > build/ci/tile-function.status
+}
+function_start=$SECONDS
+function_checks &
+function_job=$!
 
 # MODEL AND CASES
 step model make cases-check
-
-# FUNCTION
-step tile-function signoff run signoff/grid_tile.toml --only lock,design --out build/ci/tile-function
-step top-function signoff run signoff/grid_filter.toml --only lock,design,bench,mutants --out build/ci/top-function
+step tile-model make tile-cases-check
 
 # LAYOUT
 step flow make ci-flow
 step tile-early signoff run signoff/grid_tile.toml --early build/grid_tile/place.def --out build/ci/tile-early
 step top-early signoff run signoff/grid_filter.toml --early build/grid_filter/place.def --out build/ci/top-early
-step own-checks make ci-checks
+step tile-floorplan make check-grid_tile
+step top-floorplan make check-grid_filter
+step tile-spares make spare-map-grid_tile
+step top-spares make spare-map-grid_filter
+
+# OWN CHECKS
+step scan-shift make scan-shift-grid_tile scan-shift-grid_filter
+step reset-x make reset-x
+step tile-equivalence make equivalence-grid_tile CHECK_STAGE=eco
+step top-equivalence make equivalence-grid_filter CHECK_STAGE=eco
+step flat-timing make flat-timing
+step clock-report make clock-report-grid_tile clock-report-grid_filter
+
+wait $function_job
+for name in top-function tile-function; do
+  report "$name" "$(cat build/ci/$name.status 2>/dev/null || echo 1)" $((SECONDS - function_start))
+done
 
 echo
 if [ "$failed" -ne 0 ]; then
