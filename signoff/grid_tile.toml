@@ -75,3 +75,9 @@ load_ff = 2.0
 top = "grid_tile_tb"
 files = ["tb/grid_tile_tb.sv"]
 plusargs = ["+test=stream +seed=1", "+test=backpressure +seed=2", "+test=late_evidence +seed=3", "+test=reset +seed=4", "+test=dense +seed=5"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no asynchronous reset, clock mux or test point for scan_mode to drive; the port stays so that every partition copy takes the chip's test mode as the top does"
