@@ -1,6 +1,7 @@
 BUILD := build
 THREADS ?= 4
 SHELL := /bin/bash
+.SECONDEXPANSION:
 
 -include tools/tools.mk
 -include model/cases.mk
@@ -26,10 +27,11 @@ SDC_common := /opt/signoff/sdc.tcl
 # CONTENT STAMPS
 # A stage runs again only when the checksum of its input files or of its command differs from
 # the one recorded at its last good run, so a rebuilt but unchanged netlist stops the rebuild.
+# The thread count is left out of the command's checksum, since it changes no result.
 # $(call stage,STAMP,INPUT FILES,COMMAND)
 define stage
 	@mkdir -p $(dir $(1))
-	@sum=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-32 ); \
+	@sum=$$( { sha256sum $(2); echo '$(3)' | sed 's/THREADS=[0-9]*//g; s/-threads [0-9]*//g'; } | sha256sum | cut -c1-32 ); \
 	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
 	  echo "$(basename $(1)): inputs unchanged"; \
 	else \
@@ -67,11 +69,35 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.stamp FORCE
 $(BUILD)/%/clock.stamp: $(BUILD)/%/place.stamp FORCE
 	$(call stage,$@,$(BUILD)/$*/place.odb constraints/$*.func.sdc $(FLOW_common) flow/$*/setup.tcl flow/$*/clock.tcl,$(call level_env,$*) $(call lay_out,$*,flow/$*/clock.tcl,clock))
 
+$(BUILD)/%/route.stamp: $(BUILD)/%/clock.stamp FORCE
+	$(call stage,$@,$(BUILD)/$*/clock.odb constraints/$*.func.sdc $(FLOW_common) flow/$*/setup.tcl flow/$*/route.tcl,$(call level_env,$*) $(call lay_out,$*,flow/$*/route.tcl,route))
+
+$(BUILD)/%/eco.stamp: $(BUILD)/%/route.stamp FORCE
+	$(call stage,$@,$(BUILD)/$*/route.odb constraints/$*.func.sdc $(FLOW_common) flow/$*/setup.tcl flow/$*/eco.tcl,$(call level_env,$*) $(call lay_out,$*,flow/$*/eco.tcl,eco))
+
+$(BUILD)/%/final.stamp: $(BUILD)/%/eco.stamp FORCE
+	$(call stage,$@,$(BUILD)/$*/eco.odb constraints/$*.func.sdc $(FLOW_common) flow/$*/setup.tcl flow/$*/finish.tcl,$(call level_env,$*) $(call lay_out,$*,flow/$*/finish.tcl,final))
+
 # PARTITION VIEWS
 # Each corner's timing view is written in a session of its own, with ideal port drivers.
-VIEW_STAGE := place
+VIEW_STAGE := final
 $(BUILD)/grid_tile/views.stamp: $(BUILD)/grid_tile/$(VIEW_STAGE).stamp FORCE
-	$(call stage,$@,$(BUILD)/grid_tile/$(VIEW_STAGE).odb constraints/grid_tile.func.sdc $(FLOW_common) flow/grid_tile/setup.tcl flow/grid_tile/views.tcl,$(foreach corner,slow fast typical,$(call level_env,grid_tile) VIEW_STAGE=$(VIEW_STAGE) CORNER=$(corner) $(call lay_out,grid_tile,flow/grid_tile/views.tcl,views.$(corner)) &&) true)
+	$(call stage,$@,$(BUILD)/grid_tile/$(VIEW_STAGE).odb $(wildcard $(BUILD)/grid_tile/$(VIEW_STAGE).spef) constraints/grid_tile.func.sdc $(FLOW_common) flow/grid_tile/setup.tcl flow/grid_tile/views.tcl,$(foreach corner,slow fast typical,$(call level_env,grid_tile) VIEW_STAGE=$(VIEW_STAGE) CORNER=$(corner) $(call lay_out,grid_tile,flow/grid_tile/views.tcl,views.$(corner)) &&) true)
+
+# GDS
+# Standard cells come from the platform's GDS, the partition from its own, and the SRAMs, which
+# have no layout, stay empty cells.
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+PYTHON_EXE ?= python3
+GDS_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.stamp flow/common/merge_gds.py $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)/final.gds)
+	$(PYTHON_EXE) flow/common/merge_gds.py --design $* --def $(BUILD)/$*/final.def \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' --output $@ \
+	  $(foreach file,$(GDS_LEF) $(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/$(block).lef),--lef $(file)) \
+	  $(foreach file,$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/final.gds) $(GDS_CELLS),--gds $(file)) \
+	  > $(BUILD)/$*/gds.log 2>&1
 
 # PICTURES
 # The layout tool draws none, so the open one renders the placed DEF.
@@ -79,12 +105,14 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.stamp flow/common/picture.tcl
 	DESIGN=$* BUILD_DIR=$(BUILD)/$* STAGE=place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
 # LEVEL TARGETS
-$(foreach level,grid_tile grid_filter,$(foreach step,synth floorplan place clock,$(eval $(level)-$(step): $(BUILD)/$(level)/$(step).stamp)))
+STEPS := synth floorplan place clock route eco final
+$(foreach level,grid_tile grid_filter,$(foreach step,$(STEPS),$(eval $(level)-$(step): $(BUILD)/$(level)/$(step).stamp)))
 grid_tile-views: $(BUILD)/grid_tile/views.stamp
-grid_tile: grid_tile-place grid_tile-views
-grid_filter: grid_filter-place
+%-gds: $(BUILD)/%/final.gds ;
+grid_tile: grid_tile-final grid_tile-views grid_tile-gds
+grid_filter: grid_filter-final grid_filter-gds
 %-picture: $(BUILD)/%/place.png ;
-.PHONY: $(foreach level,grid_tile grid_filter,$(level)-synth $(level)-floorplan $(level)-place $(level)-clock) grid_tile-views
+.PHONY: $(foreach level,grid_tile grid_filter,$(foreach step,$(STEPS),$(level)-$(step))) grid_tile-views
 
 clean-%:
 	rm -rf $(BUILD)/$*
@@ -93,6 +121,18 @@ clean-%:
 FORCE:
 
 # CHECKS
+# The routed database of each level is held to its constraints, macros, supplies, wires, router
+# markers and slack, one line a check. The top is built on the partition's views, so the partition
+# goes on to its final stage first.
+ci-flow: THREADS = 8
+ci-flow: $(BUILD)/grid_tile/eco.stamp $(BUILD)/grid_filter/eco.stamp
+	@status=0; for level in grid_tile grid_filter; do \
+	  DESIGN=$$level STAGE=eco BUILD_DIR=$(BUILD)/$$level THREADS=$(THREADS) $(LAYOUT_SESSION) scripts/route_check.tcl 2>&1 \
+	    | grep -E '^(PASS|FAIL|PENDING) |^route check' | tee $(BUILD)/$$level/route_check.rpt; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
+.PHONY: ci-flow
+
 check-%: $(BUILD)/%/place.stamp
 	DESIGN=$* STAGE_DB=$(BUILD)/$*/place.odb $(LAYOUT_SESSION) scripts/floorplan_check.tcl 2>&1 | grep -v '^read \|generated-by' | tee $(BUILD)/$*/floorplan_check.rpt; exit $${PIPESTATUS[0]}
 

@@ -6,6 +6,10 @@ open_stage floorplan
 # A quick placement without timing gives the flops the places by which the chains are stitched.
 # The pclk flops have a chain of their own, so that no chain crosses between the clocks.
 global_placement -density 0.70 -skip_io
+
+# SPARE CELLS
+source [file join $repo flow common spares.tcl]
+
 set apb_flops [scan_flops_of_clock pclk]
 set core_flops [scan_flops_of_clock clk_core]
 set stray [expr {[llength [scan_flops]] - [llength $apb_flops] - [llength $core_flops]}]

@@ -21,6 +21,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # FIRST PLACEMENT
 # A quick placement without timing gives the flops the places by which the chains are stitched.
 global_placement -density 0.68 -skip_io
+
+# SPARE CELLS
+source [file join $repo flow common spares.tcl]
+
 set chains {0 1 2 3 4 5 6 7}
 stitch_scan_chains [scan_flops] [lmap chain $chains { port_net "scan_in\[$chain\]" }] \
   [lmap chain $chains { format {scan_out[%d]} $chain }]

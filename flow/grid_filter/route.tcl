@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $repo flow common report.tcl]
+source [file join $repo flow common ports.tcl]
+source [file join $repo flow common routing.tcl]
+set ::clock_tree_built 1
+open_stage clock
+
+# GLOBAL ROUTE
+# The tree was estimated on M5, so clock nets keep to M4 to M7.
+set_routing_layers -signal $signal_layers -clock M4-M7
+global_route -congestion_report_file [file join $build_dir route.congestion.rpt]
+estimate_parasitics -global_routing
+report_stage groute
+
+# REPAIR ON GLOBAL ROUTES
+# Slew is not repaired again here. On the global routes that repair buffered some 5,000 nets that
+# met their limits narrowly, all in the middle of the spine, and left over 20,000 router markers.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+# The tool pads ends that meet hold narrowly by a share of the whole area, the partitions
+# included, which would fill the spine with buffers. A margin just under zero turns that off.
+repair_timing -hold -hold_margin -0.5
+buffer_bare_ports
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage repair
+# The top misses setup by about 40 ps on global routes and is routed anyway, so that its wiring
+# and its sign-off figures are known. The limit stops only a run that is far off.
+require_setup_within 85
+
+# DETAILED ROUTE
+detailed_route -output_drc [file join $build_dir route.drc.rpt] -verbose 1
+save_stage route
+report_router_violations [file join $build_dir route.drc.rpt]

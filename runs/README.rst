@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one run of the layout flow that decided something. Slack is at the slow corner for
+setup and at the fast corner for hold, in ps, on placement estimates up to the clock stage, on
+global routes at the route stage and on extracted wires after detailed routing. Overflow counts
+global-route edges with more wires than tracks. Area is standard-cell area, fillers left out.
+The records hold the failing paths, the diagnosis and the figures before and after. A dot
+marks a figure that the run did not keep.
+
+=====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
+run    level        stage reached        WNS       TNS        hold    overflow  DRC     area (um2)  record
+=====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
+1      grid_tile    clock                +4.0      0          +6.5    .         .       16,434      `tile_scan_hold.rst`_
+2      grid_tile    clock                +17.6     0          +10.2   .         .       15,585      `tile_scan_hold.rst`_
+3      grid_tile    final                +16.0     0          +13.2   0         0       16,126      `tile_signoff_timing.rst`_
+4      grid_tile    final                +18.2     0          +10.6   0         0       16,168      `tile_signoff_timing.rst`_
+5      grid_filter  clock                -54.5     -19,159    +10.5   .         .       .           `top_clock_tree.rst`_
+6      grid_filter  clock                -41.6     -1,737     +10.8   .         .       .           `top_clock_tree.rst`_
+7      grid_filter  route                -40.3     -1,359     +12.4   2         3,707   .           `top_route.rst`_
+8      grid_filter  route (gate)         -80.3     -24,714    +4.4    2         .       .           `top_route.rst`_
+9      grid_filter  route                -74.0     -16,919    +12.4   .         1,698   .           `top_route.rst`_
+10     grid_filter  final                -42.3     -4,020     +13.9   0         2,020   7,881       `top_route.rst`_
+11     grid_filter  final                -27.4     -556       +11.6   .         20,652  .           `top_route.rst`_
+12     grid_filter  final                -31.4     -2,093     +11.5   .         23,425  .           `top_route.rst`_
+13     grid_filter  final                -27.4     -816       +11.6   0         2,064   7,582       `top_route.rst`_
+14     grid_filter  final                -28.8     -560       +13.7   0         2,020   7,685       `top_route.rst`_
+15     grid_filter  final                -26.5     -428       +12.6   0         2,284   7,687       `top_route.rst`_
+=====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
+
+Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
+links. Run 8 stopped before detailed routing because setup on global routes was beyond the
+stage's limit. From run 7 on, the top's figures are on global routes after repair, because
+extraction refuses a layout with shorts. Runs 4 and 15 are the current databases.
+
+.. _tile_scan_hold.rst: tile_scan_hold.rst
+.. _tile_signoff_timing.rst: tile_signoff_timing.rst
+.. _top_clock_tree.rst: top_clock_tree.rst
+.. _top_route.rst: top_route.rst
