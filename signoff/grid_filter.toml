@@ -1,4 +1,4 @@
-include = "signoff/grid_filter.limits.toml"
+include = ["signoff/grid_filter.limits.toml", "signoff/grid_filter.power.toml"]
 design = "design.json"
 
 [files]
