@@ -22,6 +22,7 @@ module evidence_dispatch (
   logic        release_beat;
   logic [1:0]  held_count;
   logic [1:0]  held_next;
+  logic [1:0]  held_if_taken;
   logic [1:0]  target;
   logic [3:0]  slot_free;
 
@@ -39,8 +40,10 @@ module evidence_dispatch (
     end
   end
 
+  // The data register loads whenever ready is high, so evd_valid drives no
+  // load enable. Ready is high only while the register is free or moving on.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (evd_ready) begin
       port_data <= evd_data;
     end
   end
@@ -76,11 +79,22 @@ module evidence_dispatch (
     end
   end
 
+  // Ready counts a beat as taken whenever ready is high, so that evd_valid
+  // stays off its path. With no beat offered it may fall for one cycle.
+  always_comb begin
+    held_if_taken = held_count;
+    if (evd_ready && !release_beat) begin
+      held_if_taken = held_count + 1'b1;
+    end else if (!evd_ready && release_beat) begin
+      held_if_taken = held_count - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_hold) begin
       evd_ready <= 1'b0;
     end else begin
-      evd_ready <= started && (held_next != 2'd3);
+      evd_ready <= started && (held_if_taken != 2'd3);
     end
   end
 
