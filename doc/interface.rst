@@ -38,7 +38,11 @@ scan_out             out   16     scan chain outputs
 ===================  ====  =====  ==========================================
 
 The source, result and evidence ports are on ``clk_core``, the APB ports on
-``pclk``. Every port is registered at the boundary.
+``pclk``. Every port is registered at the boundary: each output is driven by
+a register, and each input reaches a register through at most the gating of
+that register's load enable. The ready inputs (``res_ready``) and the valid
+inputs (``src_valid``, ``evd_valid``) are such enables, because a transfer
+must move the port register at the edge at which it happens.
 
 Partition ports (grid_tile)
 ---------------------------
@@ -67,6 +71,11 @@ scan_out             out   8      scan chain outputs
 
 Records leave in cell index order. The partition's evidence beats are the
 top's evidence beats e with e mod 4 equal to the partition number, in order.
+``cand_ready``, ``evd_ready`` and ``res_valid`` are low after every edge at
+which ``rst_core_n`` is low, and the readies rise two edges after it is
+sampled high. ``sts_tile_done`` is high for one cycle, the cycle after the
+256th record of a tile transfers. The top counts super-tiles at its own result
+port and leaves ``sts_tile_done`` unused.
 
 Registers
 ---------
