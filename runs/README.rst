@@ -24,6 +24,8 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 11     grid_filter  final                -27.4     -556       +11.6   .         20,652  .           `top_route.rst`_
 12     grid_filter  final                -31.4     -2,093     +11.5   .         23,425  .           `top_route.rst`_
 13     grid_filter  final                -27.4     -816       +11.6   0         2,064   7,582       `top_route.rst`_
+14     grid_tile    sign-off (whole)     +23.7     0          +10.4   0         0       15,969      `tile_signoff_1.rst`_
+15     grid_tile    sign-off (whole)     +24.0     0          +7.9    0         0       16,011      `tile_signoff_2.rst`_
 14     grid_filter  final                -28.8     -560       +13.7   0         2,020   7,685       `top_route.rst`_
 15     grid_filter  final                -26.5     -428       +12.6   0         2,284   7,687       `top_route.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
@@ -37,3 +39,5 @@ extraction refuses a layout with shorts. Runs 4 and 15 are the current databases
 .. _tile_signoff_timing.rst: tile_signoff_timing.rst
 .. _top_clock_tree.rst: top_clock_tree.rst
 .. _top_route.rst: top_route.rst
+.. _tile_signoff_1.rst: tile_signoff_1.rst
+.. _tile_signoff_2.rst: tile_signoff_2.rst
