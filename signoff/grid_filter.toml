@@ -33,6 +33,7 @@ name = "grid_tile"
 lef = "build/grid_tile/grid_tile.lef"
 gds = "build/grid_tile/final.gds"
 lib = { slow = "build/grid_tile/grid_tile_slow.lib", typical = "build/grid_tile/grid_tile_typical.lib", fast = "build/grid_tile/grid_tile_fast.lib" }
+report = "build/signoff/grid_tile/report.json"
 
 # SCAN
 [[inserted]]
