@@ -47,3 +47,26 @@ reason = "scan flops are swapped in and chained by location in the layout flow"
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_refresh.request", "u_register_block.acknowledge"]
+reason = "the four-phase handshake of the configuration refresh, each direction through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+to = ["u_core_reset.u_sync.stage1", "u_apb_reset.u_sync.stage1"]
+reason = "outside pins, asynchronous to both clocks, sampled by a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_refresh.status_hold", "u_register_block.config_hold"]
+reason = "hold registers that stay stable while the handshake's request or acknowledge is high; the copy is loaded only on the synchronized edge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "src_data[224]", "src_data[225]", "src_data[226]", "src_data[227]", "src_data[228]", "src_data[229]", "src_data[230]", "src_data[231]", "src_data[232]", "src_data[233]", "src_data[234]", "src_data[235]", "src_data[236]", "src_data[237]", "src_data[238]", "src_data[239]", "src_data[240]", "src_data[241]", "src_data[242]", "src_data[243]", "src_data[244]", "src_data[245]", "src_data[246]", "src_data[247]"]
+reason = "the interface ignores apb_paddr[1:0] and register bits above 23, and the specification uses only the top byte of a source record's free mass (the occupied mass and the low byte are not needed)"
