@@ -140,4 +140,5 @@ check-%: $(BUILD)/%/place.stamp
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include scripts/spares.mk
 include scripts/ci.mk

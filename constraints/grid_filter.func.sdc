@@ -47,14 +47,14 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # SCAN PORTS
 # scan_en is 0 in this mode, so the scan ports reach only deselected SI pins and drive no
-# functional path. They carry no budget here (zero outside the port), which keeps their paths
+# functional path. They carry a token budget here (10 ps outside the port), which keeps their paths
 # timed without an exception. The shift mode holds them to their 5 ns budgets. Chain 15 holds
 # the pclk flops and takes the pclk delays.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside -max 0 $core_scan_inputs
+set_input_delay {*}$core_outside -max 10 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 0 $core_scan_outputs
+set_output_delay {*}$core_outside -max 10 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$apb_outside -max 5000 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]

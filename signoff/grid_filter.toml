@@ -42,6 +42,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location in the layout flow"
 
+# SCAN PORTS IN THE FUNCTIONAL MODE
+# scan_en is 0 there, so the scan ports reach only deselected SI pins and carry
+# only a token budget; the shift mode holds them to the specification's 5 ns.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
+
 # PORT DRIVERS AND LOADS
 [[timing.port]]
 name = "*"
