@@ -93,7 +93,8 @@ First review of the plan
      - medium
      - The drop is split 2.4% top and 0.6% partition, and the specification
        states the bump pitch and feed points.
-     - ``signoff run`` ir at both levels (not yet run)
+     - ``signoff run`` ir at both levels: 0.70% in the partition and 6.2% at
+       the top, both open
    * - 11
      - A configuration written after beat 1,599 of tile N lands on merge N or
        in the middle of it.
@@ -107,8 +108,9 @@ First review of the plan
      - medium
      - No chain mixes clock domains, and in shift the two clocks are timed
        as related.
-     - shift-mode hold at FF in ``signoff run``, scan shift simulation (not
-       yet run)
+     - shift-mode hold in ``signoff run`` (the top misses by 83 ps on the
+       configuration handshake, open) and the scan shift simulation, which
+       passes
    * - 13
      - A 35 um spare grid leaves cells at the end of a deep pin channel
        farther than 25 um from a spare.
@@ -264,7 +266,7 @@ Review of the specification
      - low
      - Accepted: shift time grows by about half, which the scan shift at
        100 MHz allows.
-     - scan shift simulation (not yet written)
+     - scan shift simulation, which checks every chain's length
    * - 12
      - The figures of the handshake and the status lag were not derived.
      - low
