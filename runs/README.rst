@@ -26,6 +26,7 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 13     grid_filter  final                -27.4     -816       +11.6   0         2,064   7,582       `top_route.rst`_
 14     grid_tile    sign-off (whole)     +23.7     0          +10.4   0         0       15,969      `tile_signoff_1.rst`_
 15     grid_tile    sign-off (whole)     +24.0     0          +7.9    0         0       16,011      `tile_signoff_2.rst`_
+16     grid_filter  sign-off (whole)     -78.6     .          -82.7   0         2,171   .           `top_signoff_1.rst`_
 14     grid_filter  final                -28.8     -560       +13.7   0         2,020   7,685       `top_route.rst`_
 15     grid_filter  final                -26.5     -428       +12.6   0         2,284   7,687       `top_route.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
@@ -41,3 +42,4 @@ extraction refuses a layout with shorts. Runs 4 and 15 are the current databases
 .. _top_route.rst: top_route.rst
 .. _tile_signoff_1.rst: tile_signoff_1.rst
 .. _tile_signoff_2.rst: tile_signoff_2.rst
+.. _top_signoff_1.rst: top_signoff_1.rst
