@@ -480,6 +480,20 @@ joined behind its chain 5 on top chain 14, and top chain 15 holds the pclk
 flops alone. Chains are cut by location after the first placement, and none
 ends on the first stage of a synchronizer.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze the partition's routed cell area is 16,011 um2 (sign-off run
+tile_signoff_2) and the top's about 7,700 um2 in the spine. At the targets,
+the partition's placeable area would be 16,011 / 0.62 = 25,800 um2, about
+282.8 x 142.4 um with the macros and halos as placed, and the top's spine
+would hold 7,700 / 0.64 = 12,000 um2, a spine of about 45 um. The die must
+stay 2:1, so the spine is 4 Hp - 2 Wp plus the channels and margins, and the
+62% partition leaves only 43 um. We keep the larger outline of the table
+above: partition 285.00 x 144.60 um (about 58% at the end), top
+619.92 x 309.96 um with a 47.75 um spine (about 60%), so both targets are
+met as upper bounds.
+
 Partition budgets
 -----------------
 
