@@ -3,9 +3,12 @@ Top: first whole sign-off run
 
 The first whole ``signoff run signoff/grid_filter.toml`` ran on the routed
 top of commit 6e03207 (the partition as a hardened block, from its run
-tile_signoff_2), with six cores. It took about 40 minutes up to the DRC deck,
-which was still running when these figures were taken. It is not signed
-off.
+tile_signoff_2), with six cores, in 58 minutes. It ended SIGNOFF FAIL with 17 checks
+passed::
+
+  SIGNOFF FAIL grid_filter (not signed off): 17 passed; failed: gatesim,
+  structure, crossings, routing, ir, drc, lvs, parasitics, slack,
+  electrical, sdc, levels, record
 
 ===========  =================  ==============================================
 check        result             cause and action
@@ -38,7 +41,18 @@ routing      3 of 39            2,171 router markers, 3 opens
 lvs          5 of 7             101 shorts, 3 opens (the router's markers)
 ir           0 of 2             6.19% VDD, 6.47% VSS against 2.4%
 gatesim      0 of 24            partition RTL assertions under random start
+drc          3 of 14            219 spacing markers on M2 to M6 in the spine
+                                (M4.S.2 114, M5.S.2 96), at the router's places
+goals        2 of 2             supertile_cycles 1,600, candidates 5.06
+levels       0 of 1             the partition's run says FAIL (IR drop) and its
+                                bench changed since with the evidence port fix
+record       error              no top row in runs/signoff.csv yet
 ===========  =================  ==============================================
+
+Figures: 30,276 synthesized cells, cell area 7,919 um2, core 190,150 um2,
+wire length 655,130 um, power 561 mW on the workload (the four partitions
+at 126.1 mW each from their own run, SRAM power from the specification's
+per-macro figures, an estimate).
 
 The worst setup path runs from a prior-mass queue head to the arbiter's
 output register of partition 1, through about 20 gates of sequence compare
