@@ -91,31 +91,30 @@ Keep-outs for the chip:
 Supply and IR drop
 ------------------
 
-Supply enters at the bumps only. Each rail has a bump every 50 um in x and
-y, the two rails interleaved 25 um apart in x. Coordinates are the bump
-centres from the block's origin (south-west corner):
+Supply enters at the bumps only. The bumps stand on a lattice of 25 um in x
+and 50 um in y, centred on the die, with the rails alternating along each row
+and from row to row (a checkerboard). Coordinates are the bump centres from
+the block's origin (south-west corner):
 
-* VDD bumps at (25 + 50 i, 25 + 50 j) um, i = 0 to 11, j = 0 to 5
-* VSS bumps at (50 + 50 i, 25 + 50 j) um, i = 0 to 11, j = 0 to 5
+* VDD bumps at (15 + 25 k, 25 + 50 j) um with k + j even, k = 0 to 23, j = 0 to 5
+* VSS bumps at (15 + 25 k, 25 + 50 j) um with k + j odd
 
-A bump pad is 16 um square. The top's M9 and M8 straps are 1.6 um wide at a
-pitch of 10.8 um for each rail, so every pad covers at least one M9 strap of
-its own rail. The mesh drops through M7 straps onto the partitions' M6
-supply pins. A pad joins each strap of its rail that lies wholly under it
-along the pad's whole height, so the sign-off configuration feeds such a
-strap at eight points, 2 um apart, over the 16 um of the pad (commit
-93ed1f4). ``scripts/bump_sources.py`` writes these points into
-``signoff/grid_filter.power.toml`` from the top's final DEF. On the top of
-commit 0c14242 it gives 768 points on 16 VDD straps and 816 points on 17 VSS
-straps, the same file as the committed one.
+Each rail has 72 bumps, one every 50 um along a row, and every pad lies
+inside the die (605.34 x 302.67 um). A bump pad is 16 um square. The top's
+M9 and M8 straps are 1.6 um wide at a pitch of 10.8 um for each rail, so
+every pad covers at least one M9 strap of its own rail. The mesh drops
+through M7 straps onto the partitions' M6 supply pins. A pad joins each
+strap of its rail that lies wholly under it along the pad's whole height, so
+the sign-off configuration feeds such a strap at eight points, 2 um apart,
+over the 16 um of the pad. ``scripts/bump_sources.py`` writes these points
+into ``signoff/grid_filter.power.toml`` from the top's final DEF (768
+points a rail, one strap under each pad), and fails when a pad reaches
+beyond the die or covers no strap of its rail.
 
-Known weakness: at the freeze outline (605.34 x 302.67 um) every pad lies
-inside the die except those of the easternmost VSS column. Its bumps stand at
-x = 600 um, so their pads reach x = 608 um, 2.66 um beyond the east edge.
-Their feed points are on the M9 strap at x = 597.08 um, inside the die. A
-bump plan centred on the die was tried and raised the drop (run 33b, record
-top_power), so the plan stays as it is, and the chip's bump map must allow
-for the overhang or move that column.
+The plan before this one (VDD at (25 + 50 i, 25 + 50 j), VSS at
+(50 + 50 i, 25 + 50 j)) put the easternmost VSS pads 2.66 um beyond the
+east edge and left the west edge 47 um from a VSS bump, where the own drop
+check missed by 0.04 points (record top_ir_pins, bump plan).
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add: 2.4% for the top (bump to partition pin) and 0.6%

@@ -651,11 +651,19 @@ each bank and no cell lies more than 2.8 um from one. The top adds M7 straps at 
 over the whole die, which drop onto the partitions' M6 pins, and an M8/M9
 mesh of 1.6 um straps at 10.8 um for each rail.
 
-Supply enters only at the bumps. Each rail has a bump every 50 um in x and y,
-and the two rails are interleaved 25 um apart in x:
+Supply enters only at the bumps. They stand on a lattice of 25 um in x and
+50 um in y, centred on the die, with the rails alternating along each row and
+from row to row (a checkerboard). Each rail has a bump every 50 um along a
+row, and every die edge has a bump of each rail in alternate rows:
 
-* VDD bumps at (25 + 50 i, 25 + 50 j) um, i = 0 to 11, j = 0 to 5
-* VSS bumps at (50 + 50 i, 25 + 50 j) um, i = 0 to 11, j = 0 to 5
+* VDD bumps at (15 + 25 k, 25 + 50 j) um with k + j even, k = 0 to 23, j = 0 to 5
+* VSS bumps at (15 + 25 k, 25 + 50 j) um with k + j odd
+
+Each rail has 72 bumps. Every pad lies inside the die. The first plan, with
+VDD at (25 + 50 i, 25 + 50 j) and VSS at (50 + 50 i, 25 + 50 j), put the
+easternmost VSS pads 2.66 um beyond the east edge and left the west edge 47 um
+from a VSS bump; the own drop check at the partition pins missed there
+(record top_ir_pins, bump plan).
 
 A bump pad is 16 um square. It feeds the M9 straps of its own rail that cross
 it along the pad's whole height, which the sign-off check sees as points at
