@@ -91,6 +91,9 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 78     grid_filter  sign-off (whole)     +4.0      .          +6.0    0         0       7,453       `signoff_release.rst`_
 79     grid_tile    sign-off (B0)        +20.2     0          +13.3   0         0       15,866      `signoff_release.rst`_
 80     grid_filter  sign-off (B0)        +3.8      .          +6.2    0         0       7,453       `signoff_release.rst`_
+81     grid_filter  own IR check         .         .          .       .         .       .           `top_ir_pins.rst`_ (I8)
+82     grid_filter  own IR check         .         .          .       .         .       .           `top_ir_pins.rst`_ (I9)
+83     grid_filter  own IR check         .         .          .       .         .       .           `top_ir_pins.rst`_ (I10)
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -115,7 +118,8 @@ Runs 66 to 70 are the useful skew at the crossbar's queue heads in the top's ECO
 T15). Runs 71 to 75 are the B0 top's rerouted nets (B10 to B14). B11, B12 and B14 route
 the touched nets with every other wire held, and B14 does so on the A0 top of run 70.
 Runs 76 to 80 are ``make signoff`` at the release commit 771845e, from a fresh clone: both
-revisions built to GDS, then the four whole sign-off runs. The figures of run 39 are the final
+revisions built to GDS, then the four whole sign-off runs. Runs 81 to 83 are the own drop check
+on the release layout under three bump plans (I8 to I10). The figures of run 39 are the final
 stage's, those of run 31 the ECO stage's.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst

@@ -321,3 +321,46 @@ reads them at 10.9 mV VDD and 12.0 mV VSS. The one miss is the VSS crossing in t
 corner of ``u_tile2``, 0.04 points over the top's 2.4%, all of it from the partitions' current,
 47 um from the first VSS bump column. No fix has been tried. A feed nearer that corner or wider
 VSS straps over the south-west of ``u_tile2`` are the next things to try.
+
+Bump plan (I8 to I10)
+---------------------
+
+I8 to I10 are runs 81 to 83 in the run table. Each ran ``make ir-pins`` on the release layout
+and the power maps of its sign-off runs (runs 77 and 78), in a scratch build that links that
+build's files, with ``signoff/grid_filter.power.toml`` written for the bump plan under trial.
+Only the feed points differ between the three; network, loads and limits are the same.
+
+The miss of run 78 lies 47 um from the nearest VSS bump, because the first plan put both rails'
+columns on one 50 um grid, VDD from x 25 um and VSS from x 50 um. The west edge then has VDD
+25 um away and VSS 47 um, the east edge VSS 5 um away (with its pads 2.66 um beyond the die)
+and VDD 30 um. Any point of the die was up to 35 um from its rail's bump inside, and up to
+56 um at the west corners. A checkerboard keeps each rail's 72 bumps and 50 um along a row, but
+shifts alternate rows of each rail by 25 um, so that a rail's bumps form a staggered lattice:
+no inner point is more than 31 um from a bump of each rail, and each die edge has a bump of
+each rail in alternate rows. Centred on the die (first lattice point at x 15 um, the last at
+590 um), every pad lies inside it. I9 and I10 differ only in the rail at the south-west point.
+
+===================================  ==========================  ==========================  ==========================
+figure                               I8 (first plan)             I9 (checkerboard, VSS SW)   I10 (checkerboard, VDD SW)
+===================================  ==========================  ==========================  ==========================
+feed points VDD, VSS                 768, 816                    768, 768                    768, 768
+worst top load, VDD                  2.04% clkbuf_macro_1        2.27% g_fifo[1] macro       2.20% g_fifo[3] macro
+worst top load, VSS                  2.07% clkbuf_0_clk_core     1.96% clkbuf_macro_1        2.08% g_fifo[1] macro
+worst partition pin, VDD             1.60% u_tile2 (101, 3.7)    2.21% u_tile2 (3.8, 3.7)    1.78% u_tile3 (598, 3.7)
+worst partition pin, VSS             2.44% u_tile2 (3.0, 9.5)    2.03% u_tile3 (597, 9.5)    1.62% u_tile1 (597, 278)
+with the partition's own, VDD, VSS   2.00%, 2.82%                2.61%, 2.41%                2.18%, 2.00%
+check result                         FAIL (VSS partition pin)    pass                        pass
+===================================  ==========================  ==========================  ==========================
+
+I8 repeats run 78's figures exactly. In I9 the south-west corner is near a VSS bump and about
+40 um from a VDD one, and VDD rises there to 2.21%. I10 puts VDD at that corner and is better on every
+figure but the FIFOs', which lie 16 um from the nearest VDD bump column in place of under one;
+its worst figure is 2.20% against 2.4%. I10 is committed (905a8c6): the generator
+``scripts/bump_sources.py`` writes its feed points, and fails when a pad reaches beyond the
+die, which it does for the first plan's easternmost VSS column (seen once: with the lattice
+started at x 25 um, it stops on the VDD pad at (600, 25)). The layout is unchanged, since every
+pad of either plan covers an M9 strap of its rail.
+
+Not checked here: the sign-off's own drop check on the new feed points (it runs in the next
+whole sign-off run of the top), and whether a package can take the checkerboard, which is a
+matter for the chip's bump map.
