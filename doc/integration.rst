@@ -118,16 +118,18 @@ check missed by 0.04 points (record top_ir_pins, bump plan).
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add: 2.4% for the top (bump to partition pin) and 0.6%
-inside the partition. The partition meets its share. The top does not:
+inside the partition. Both levels meet their shares by the own check; the
+sign-off's check of the top is open as a fault of the check:
 
 ===========================  =====  ======  ======  ====================================
 drop                         share  VDD     VSS     run
 ===========================  =====  ======  ======  ====================================
-grid_tile, inside            0.6%   0.40%   0.38%   run 77 (sign-off, pass)
-grid_filter, at the          2.4%   1.60%   2.44%   run 78 map (own check, partitions
-partition pins                                      by their current maps)
-grid_filter, top cells       2.4%   2.04%   2.07%   run 78 map (own check)
-grid_filter, sign-off check  .      6.87%   5.54%   run 78, a ``tool:`` row in
+grid_tile, inside            0.6%   0.40%   0.38%   run 85 (sign-off, pass)
+grid_filter, at the          2.4%   1.78%   1.62%   run 86 map (own check, partitions
+partition pins                                      by their current maps; run 89)
+grid_filter, top cells       2.4%   2.20%   2.08%   run 86 map (own check, the FIFO
+                                                    macros; run 89)
+grid_filter, sign-off check  .      6.75%   5.91%   run 86, a ``tool:`` row in
                                                     ``signoff/pending``
 ===========================  =====  ======  ======  ====================================
 
@@ -138,16 +140,12 @@ fault of the check (``tool:``). The project's own check, ``make ir-pins``,
 solves the top's supply network with each partition's current spread over
 its 676 M6-M7 crossings a rail by the partition's own current map and the
 top's cells loaded by the top's sign-off power map (record top_ir_pins).
-On the release layout the partition pins drop 1.60% and 2.44%, the latter
-at one crossing in the south-west corner of ``u_tile2`` 47 um from the
-first VSS bump column, a miss of 0.04 points. With the partition's own drop
-that crossing stays within the 3% of both levels (2.82%). The candidate
-FIFOs, which missed at 3.65% and 3.70% at commit 6fb0700 because the core's
-M5 straps cross an east FIFO's M4 rails once a net, have their own grid at
-the release, and the worst top cells read 2.04% and 2.07%.
+At release 1.1 the worst top loads are the candidate FIFOs (2.20% VDD,
+2.08% VSS), and the partition pins read 1.78% and 1.62%, 2.18% and 2.00%
+with the partition's own drop against the 3% of both levels.
 
 Power on the stress workload is 126.2 mW for one partition (run 23) and
-560 mW for the block (run 78).
+560 mW for the block (run 86).
 Both take the SRAMs at the specification's per-macro figures, so they are
 estimates.
 

@@ -94,6 +94,12 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 81     grid_filter  own IR check         .         .          .       .         .       .           `top_ir_pins.rst`_ (I8)
 82     grid_filter  own IR check         .         .          .       .         .       .           `top_ir_pins.rst`_ (I9)
 83     grid_filter  own IR check         .         .          .       .         .       .           `top_ir_pins.rst`_ (I10)
+84     both         final (A0, B0)       +1.9      0          +3.2    .         0       .           `signoff_1_1.rst`_
+85     grid_tile    sign-off (whole)     +20.2     0          +13.3   0         0       15,866      `signoff_1_1.rst`_
+86     grid_filter  sign-off (whole)     +7.2      .          +6.2    0         0       7,461       `signoff_1_1.rst`_
+87     grid_tile    sign-off (B0)        +20.2     0          +13.3   0         0       15,866      `signoff_1_1.rst`_
+88     grid_filter  sign-off (B0)        +7.1      .          +6.0    0         0       7,461       `signoff_1_1.rst`_
+89     grid_filter  own IR check         .         .          .       .         .       .           `top_ir_pins.rst`_ (I11)
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -119,7 +125,9 @@ T15). Runs 71 to 75 are the B0 top's rerouted nets (B10 to B14). B11, B12 and B1
 the touched nets with every other wire held, and B14 does so on the A0 top of run 70.
 Runs 76 to 80 are ``make signoff`` at the release commit 771845e, from a fresh clone: both
 revisions built to GDS, then the four whole sign-off runs. Runs 81 to 83 are the own drop check
-on the release layout under three bump plans (I8 to I10). The figures of run 39 are the final
+on the release layout under three bump plans (I8 to I10). Runs 84 to 88 are ``make signoff`` at
+release 1.1, commit 905a8c6, from a fresh clone; the figures of run 84 are the top's flow figures
+of run 70, whose DEFs it repeats. Run 89 is the own drop check on run 86's power map. The figures of run 39 are the final
 stage's, those of run 31 the ECO stage's.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst
@@ -134,5 +142,6 @@ stage's, those of run 31 the ECO stage's.
 .. _top_power.rst: top_power.rst
 .. _b0.rst: b0.rst
 .. _signoff_release.rst: signoff_release.rst
+.. _signoff_1_1.rst: signoff_1_1.rst
 .. _top_ir_pins.rst: top_ir_pins.rst
 .. _bench_b0.rst: bench_b0.rst

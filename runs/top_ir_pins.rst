@@ -364,3 +364,16 @@ pad of either plan covers an M9 strap of its rail.
 Not checked here: the sign-off's own drop check on the new feed points (it runs in the next
 whole sign-off run of the top), and whether a package can take the checkerboard, which is a
 matter for the chip's bump map.
+
+On release 1.1 (runs 86 and 89)
+-------------------------------
+
+Run 89 (I11) ran ``make ir-pins`` on the power map of run 86, the top's whole sign-off run of
+``make signoff`` at release 1.1 (commit 905a8c6), whose layout carries the skew buffers of T15
+and whose configuration has the checkerboard's feed points. Every row of the map belongs to an
+instance of the layout, and the top's cells draw 55.25 mW. The check passes at the figures of
+I10: the worst top loads are the FIFO macros, 15.4 mV (2.20%) on VDD at ``g_fifo[3]`` and
+14.5 mV (2.08%) on VSS at ``g_fifo[1]``, and the worst partition pins 1.78% VDD (``u_tile3``,
+south-east corner) and 1.62% VSS (``u_tile1``, north-east corner), 2.18% and 2.00% with the
+partition's own drop. ``make signoff`` ran the same check afterwards on the same build and
+passed with the same lines.
