@@ -143,6 +143,10 @@ record top_ir_pins, in a scratch build that links the clone's files), with the s
     with the partition 2.00% against 3.0%: pass
   ir pins: PASS
 
+``make views`` is not part of ``make signoff``. It ran afterwards in the same clone and wrote
+GDS, LEF, Liberty at each corner (one corner a session), netlist, SPEF and SDC of A0 and B0 at
+both levels in under 4 minutes, every layout stage reading its inputs as unchanged.
+
 Not run or not judged
 ---------------------
 
