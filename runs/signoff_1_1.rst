@@ -26,14 +26,14 @@ configuration's feed points differ from release 1.0's.
 Sign-off runs
 -------------
 
-=============  ====  ==========================  ========  ===========================================
-configuration  run   verdict                     minutes   open
-=============  ====  ==========================  ========  ===========================================
-grid_tile      85    SIGNOFF PASS                36        .
-grid_filter    86    SIGNOFF OPEN                53        ir (``tool:`` row)
-grid_tile_b0   87    SIGNOFF PASS                40        .
-grid_filter_b0 88    SIGNOFF OPEN                51        ir (``tool:`` row)                        
-=============  ====  ==========================  ========  ===========================================
+==============  ====  ==========================  ========  ===========================================
+configuration   run   verdict                     minutes   open
+==============  ====  ==========================  ========  ===========================================
+grid_tile       85    SIGNOFF PASS                36        .
+grid_filter     86    SIGNOFF OPEN                53        ir (``tool:`` row)
+grid_tile_b0    87    SIGNOFF PASS                40        .
+grid_filter_b0  88    SIGNOFF OPEN                51        ir (``tool:`` row)
+==============  ====  ==========================  ========  ===========================================
 
 The partition's figures repeat runs 77 and 79 to the last digit: setup +20.2 ps, hold +13.3 ps,
 port skew 12.1 ps, IR drop 0.40% VDD, 126.2 mW, and at B0 0 cells added, removed, resized or

@@ -23,14 +23,14 @@ setup -4.07 ps (TNS -50.4 ps) and hold +9.48 ps in the flow's own report, partit
 Sign-off runs
 -------------
 
-=============  ====  ==========================  ========  ===========================================
-configuration  run   verdict                     minutes   open
-=============  ====  ==========================  ========  ===========================================
-grid_tile      77    SIGNOFF PASS                56        .
-grid_filter    78    SIGNOFF OPEN                65        ir (``tool:`` row)
-grid_tile_b0   79    SIGNOFF PASS                55        .
-grid_filter_b0 80    SIGNOFF OPEN                74        ir (``tool:`` row), goals (nets_rerouted)
-=============  ====  ==========================  ========  ===========================================
+==============  ====  ==========================  ========  ===========================================
+configuration   run   verdict                     minutes   open
+==============  ====  ==========================  ========  ===========================================
+grid_tile       77    SIGNOFF PASS                56        .
+grid_filter     78    SIGNOFF OPEN                65        ir (``tool:`` row)
+grid_tile_b0    79    SIGNOFF PASS                55        .
+grid_filter_b0  80    SIGNOFF OPEN                74        ir (``tool:`` row), goals (nets_rerouted)
+==============  ====  ==========================  ========  ===========================================
 
 The partition's figures repeat runs 40 and 55 to the last digit but for the simulator's time:
 setup +20.2 ps, hold +13.3 ps, IR drop 0.40% VDD and 0.38% VSS, 126.2 mW, and at B0 0 cells
