@@ -100,6 +100,7 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 87     grid_tile    sign-off (B0)        +20.2     0          +13.3   0         0       15,866      `signoff_1_1.rst`_
 88     grid_filter  sign-off (B0)        +7.1      .          +6.0    0         0       7,461       `signoff_1_1.rst`_
 89     grid_filter  own IR check         .         .          .       .         .       .           `top_ir_pins.rst`_ (I11)
+90     grid_filter  own IR check (B0)    .         .          .       .         .       .           `top_ir_pins.rst`_ (I12)
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -127,7 +128,7 @@ Runs 76 to 80 are ``make signoff`` at the release commit 771845e, from a fresh c
 revisions built to GDS, then the four whole sign-off runs. Runs 81 to 83 are the own drop check
 on the release layout under three bump plans (I8 to I10). Runs 84 to 88 are ``make signoff`` at
 release 1.1, commit 905a8c6, from a fresh clone; the figures of run 84 are the top's flow figures
-of run 70, whose DEFs it repeats. Run 89 is the own drop check on run 86's power map. The figures of run 39 are the final
+of run 70, whose DEFs it repeats. Runs 89 and 90 are the own drop check on the power maps of runs 86 and 88. The figures of run 39 are the final
 stage's, those of run 31 the ECO stage's.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst

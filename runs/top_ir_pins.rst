@@ -377,3 +377,9 @@ I10: the worst top loads are the FIFO macros, 15.4 mV (2.20%) on VDD at ``g_fifo
 south-east corner) and 1.62% VSS (``u_tile1``, north-east corner), 2.18% and 2.00% with the
 partition's own drop. ``make signoff`` ran the same check afterwards on the same build and
 passed with the same lines.
+
+Run 90 (I12) ran the same check on the B0 top of release 1.1, in a scratch build whose top and
+partition folders link the clone's B0 databases and whose sign-off runs are runs 87 and 88. The
+top's cells draw 55.26 mW by run 88's map. The figures equal run 89's but for the partition's own
+drop at B0 (0.40% VDD from run 87), which gives 2.19% in place of 2.18% at the worst VDD pin: the
+worst top loads 2.20% VDD and 2.08% VSS, the partition pins 1.78% and 1.62%, pass.
