@@ -6,6 +6,16 @@ cd "$(dirname "$0")/.."
 step_logs=build/ci
 source scripts/steps.sh
 
+# DISK
+# A CI run fills about 4.1 GB of its build folder (run 91). Below 10 GB free it stops at once with
+# the free space, rather than failing steps later on a full disk. CI_NEED_GB sets another floor.
+need_gb=${CI_NEED_GB:-10}
+free_gb=$(df -P -k build/ | awk 'NR == 2 { print int($4 / 1048576) }')
+if [ -z "$free_gb" ] || [ "$free_gb" -lt "$need_gb" ]; then
+  echo "CI needs ${need_gb} GB free in build/, and df reads ${free_gb:-nothing}"
+  exit 1
+fi
+
 # FUNCTION, BESIDE THE FLOW
 # The sign-off command's function checks take four cores while the flow takes eight.
 function_checks() {
