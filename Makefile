@@ -92,12 +92,13 @@ PYTHON_EXE ?= python3
 GDS_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BUILD)/%/final.gds: $(BUILD)/%/final.stamp flow/common/merge_gds.py $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)/final.gds)
-	$(PYTHON_EXE) flow/common/merge_gds.py --design $* --def $(BUILD)/$*/final.def \
-	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' --output $@ \
-	  $(foreach file,$(GDS_LEF) $(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/$(block).lef),--lef $(file)) \
-	  $(foreach file,$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/final.gds) $(GDS_CELLS),--gds $(file)) \
-	  > $(BUILD)/$*/gds.log 2>&1
+# $(call merge_gds,DESIGN,DEF,OUTPUT,BLOCK LEF FILES,BLOCK GDS FILES,LOG)
+merge_gds = $(PYTHON_EXE) flow/common/merge_gds.py --design $(1) --def $(2) --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --allow-empty "fake.*" --output $(3) $(foreach file,$(GDS_LEF) $(4),--lef $(file)) $(foreach file,$(5) $(GDS_CELLS),--gds $(file)) > $(6) 2>&1
+# The merge is a stage of its own, redone only when the content of its inputs changes.
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.stamp $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)/gds.stamp) FORCE
+	$(call stage,$@,$(BUILD)/$*/final.def flow/common/merge_gds.py $(GDS_LEF) $(GDS_CELLS) $(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/final.gds),$(call merge_gds,$*,$(BUILD)/$*/final.def,$(BUILD)/$*/final.gds,$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/$(block).lef),$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/final.gds),$(BUILD)/$*/gds.log))
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp ;
 
 # PICTURES
 # The layout tool draws none, so the open one renders the placed DEF.

@@ -70,12 +70,11 @@ $(B0_DIR)/grid_tile/views.stamp: $(B0_DIR)/grid_tile/b0.stamp FORCE
 	$(call stage,$@,$(B0_DIR)/grid_tile/final.odb $(B0_DIR)/grid_tile/final.spef constraints/grid_tile.func.sdc $(FLOW_common) flow/grid_tile/setup.tcl flow/grid_tile/views.tcl,$(foreach corner,slow fast typical,$(call b0_env,grid_tile) VIEW_STAGE=final CORNER=$(corner) $(call lay_out,$(B0_BUILD)/grid_tile,flow/grid_tile/views.tcl,views.$(corner)) &&) true)
 
 # GDS
-$(foreach level,$(B0_LEVELS),$(B0_DIR)/$(level)/final.gds): $(B0_DIR)/%/final.gds: $(B0_DIR)/%/b0.stamp flow/common/merge_gds.py $$(B0_BLOCK_GDS_$$*)
-	$(PYTHON_EXE) flow/common/merge_gds.py --design $* --def $(B0_DIR)/$*/final.def \
-	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' --output $@ \
-	  $(foreach file,$(GDS_LEF) $(B0_BLOCK_LEF_$*),--lef $(file)) \
-	  $(foreach file,$(B0_BLOCK_GDS_$*) $(GDS_CELLS),--gds $(file)) \
-	  > $(B0_DIR)/$*/gds.log 2>&1
+# The merge is a stage of its own, redone only when the content of its inputs changes.
+B0_BLOCK_GDS_STAMP_grid_filter = $(B0_DIR)/grid_tile/gds.stamp
+$(foreach level,$(B0_LEVELS),$(B0_DIR)/$(level)/gds.stamp): $(B0_DIR)/%/gds.stamp: $(B0_DIR)/%/b0.stamp $$(B0_BLOCK_GDS_STAMP_$$*) FORCE
+	$(call stage,$@,$(B0_DIR)/$*/final.def flow/common/merge_gds.py $(GDS_LEF) $(GDS_CELLS) $(B0_BLOCK_LEF_$*) $(B0_BLOCK_GDS_$*),$(call merge_gds,$*,$(B0_DIR)/$*/final.def,$(B0_DIR)/$*/final.gds,$(B0_BLOCK_LEF_$*),$(B0_BLOCK_GDS_$*),$(B0_DIR)/$*/gds.log))
+$(foreach level,$(B0_LEVELS),$(B0_DIR)/$(level)/final.gds): $(B0_DIR)/%/final.gds: $(B0_DIR)/%/gds.stamp ;
 
 # TIMING OF THE CHANGED REGISTERS
 # Each database is timed one corner a session: setup at the slow corner, hold at the fast one.

@@ -62,11 +62,16 @@ def main():
         sys.exit("merge_gds: no layout for " + ", ".join(sorted(missing)))
 
     # OUTPUT
-    # Only the design's own tree is written, with every cell kept as an instance.
+    # Only the design's own tree is written, with every cell kept as an instance. The file carries
+    # no time stamps, so that the same inputs give the same bytes and a level's GDS keeps the
+    # checksum under which its sign-off report was written.
     output = db.Layout()
     output.dbu = layout.dbu
     output.create_cell(arguments.design).copy_tree(top)
-    output.write(arguments.output)
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    output.write(arguments.output, save_options)
     print(f"merge_gds: {arguments.output} holds {output.cells()} cells")
 
 
