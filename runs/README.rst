@@ -102,6 +102,8 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 89     grid_filter  own IR check         .         .          .       .         .       .           `top_ir_pins.rst`_ (I11)
 90     grid_filter  own IR check (B0)    .         .          .       .         .       .           `top_ir_pins.rst`_ (I12)
 91     both         CI (fresh clone)     .         .          .       .         .       .           README, Building and testing
+92     grid_filter  power and IR only    .         .          .       .         .       .           `top_power.rst`_
+93     grid_filter  power and IR only    .         .          .       .         .       .           `top_power.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -131,7 +133,9 @@ on the release layout under three bump plans (I8 to I10). Runs 84 to 88 are ``ma
 release 1.1, commit 905a8c6, from a fresh clone; the figures of run 84 are the top's flow figures
 of run 70, whose DEFs it repeats. Runs 89 and 90 are the own drop check on the power maps of runs 86 and 88.
 Run 91 is ``make ci`` from a fresh clone of commit 18c5564 with an empty HOME: 17 passed, 0
-failed, 0 pending in 34 minutes, with at most 4.1 GB in the clone and its build folder. The figures of run 39 are the final
+failed, 0 pending in 34 minutes, with at most 4.1 GB in the clone and its build folder. Runs
+92 and 93 are the sign-off power and IR checks alone on the build of release 1.1, which found
+the partition's GDS merged again with a new checksum. The figures of run 39 are the final
 stage's, those of run 31 the ECO stage's.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst

@@ -119,5 +119,34 @@ Not met and not checked
   checksum). The check then no longer matches the partition's own report and
   counts each partition at 0 W without a note, so the IR drop passes
   falsely (2.21% and 2.40% in a discarded run of P2). The P2 figures above are
-  from a run with the partition's signed-off GDS copied back.
+  from a run with the partition's signed-off GDS copied back. Mended at commit
+  9cb7ef3 (see below).
 * The rule deck was not run on P2's M8 and M9 straps.
+
+Tried again on the release 1.1 build (runs 92 and 93)
+-----------------------------------------------------
+
+The check was run again as ``signoff run signoff/grid_filter.toml --only
+power,ir`` in the fresh clone of release 1.1 (commit 905a8c6) in which
+``make signoff`` had built runs 84 to 88, with the same signoff 1.6d.
+
+* Run 92, with ``--out`` outside the build folder, and run 93, with ``--out``
+  beside the partition's report in ``build/signoff``: both read 55.3 mW for
+  the top, where run 86 read 560 mW, because neither counted the partitions'
+  126.2 mW each. Power's note named ``grid_tile`` among the macros whose power
+  is only what Liberty states, and the check passed at 1.84% VDD and 1.88% VSS
+  at the FIFO macros. That pass is no reading of the design.
+* The cause: ``make views``, run in that clone after ``make signoff``, had
+  merged the partition's GDS again at 12:53, with new time stamps in the file,
+  so its checksum no longer matched the one in the partition's sign-off report
+  (run 85), and the check found no report for the partition. The GDS merge was
+  then a date rule; why make took the GDS as out of date at that call was not
+  found, since the earlier file was gone.
+* Commit 9cb7ef3 writes the GDS without time stamps and makes the merge a
+  content-stamped stage at A0 and B0. In that clone the partition's GDS was
+  then merged twice, with its stamp removed between, and gave the same
+  checksum both times. KLayout's layout comparison found it equal, cell for
+  cell, to the file of 12:53 (184 cells each). Both levels' A0 and B0 GDS were
+  merged through the new stages there.
+* The valid retry of the check on a partition report that matches is the whole
+  run of the top in ``make signoff`` at commit 9cb7ef3 (runs 95 to 99).
