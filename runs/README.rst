@@ -104,6 +104,7 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 91     both         CI (fresh clone)     .         .          .       .         .       .           README, Building and testing
 92     grid_filter  power and IR only    .         .          .       .         .       .           `top_power.rst`_
 93     grid_filter  power and IR only    .         .          .       .         .       .           `top_power.rst`_
+94     both         CI (fresh clone)     .         .          .       .         .       .           README, Building and testing
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -135,7 +136,9 @@ of run 70, whose DEFs it repeats. Runs 89 and 90 are the own drop check on the p
 Run 91 is ``make ci`` from a fresh clone of commit 18c5564 with an empty HOME: 17 passed, 0
 failed, 0 pending in 34 minutes, with at most 4.1 GB in the clone and its build folder. Runs
 92 and 93 are the sign-off power and IR checks alone on the build of release 1.1, which found
-the partition's GDS merged again with a new checksum. The figures of run 39 are the final
+the partition's GDS merged again with a new checksum. Run 94 is ``make ci`` from a fresh clone of commit 9cb7ef3,
+with the function checks side by side and the layout checks in two lanes: 17 passed, 0 failed,
+0 pending in 32 minutes beside ``make signoff``, with at most 3.8 GB. The figures of run 39 are the final
 stage's, those of run 31 the ECO stage's.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst
