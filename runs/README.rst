@@ -105,6 +105,11 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 92     grid_filter  power and IR only    .         .          .       .         .       .           `top_power.rst`_
 93     grid_filter  power and IR only    .         .          .       .         .       .           `top_power.rst`_
 94     both         CI (fresh clone)     .         .          .       .         .       .           README, Building and testing
+95     both         final (A0, B0)       +1.9      0          +3.2    .         0       .           `signoff_1_2.rst`_
+96     grid_tile    sign-off (whole)     +20.2     0          +13.3   0         0       15,866      `signoff_1_2.rst`_
+97     grid_filter  sign-off (whole)     +7.2      .          +6.2    0         0       7,461       `signoff_1_2.rst`_
+98     grid_tile    sign-off (B0)        +20.2     0          +13.3   0         0       15,866      `signoff_1_2.rst`_
+99     grid_filter  sign-off (B0)        +7.1      .          +6.0    0         0       7,461       `signoff_1_2.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -138,7 +143,8 @@ failed, 0 pending in 34 minutes, with at most 4.1 GB in the clone and its build 
 92 and 93 are the sign-off power and IR checks alone on the build of release 1.1, which found
 the partition's GDS merged again with a new checksum. Run 94 is ``make ci`` from a fresh clone of commit 9cb7ef3,
 with the function checks side by side and the layout checks in two lanes: 17 passed, 0 failed,
-0 pending in 32 minutes beside ``make signoff``, with at most 3.8 GB. The figures of run 39 are the final
+0 pending in 32 minutes beside ``make signoff``, with at most 3.8 GB. Runs 95 to 99 are ``make signoff`` at release 1.2,
+commit 9cb7ef3, from a fresh clone; its DEFs and every sign-off figure equal release 1.1's. The figures of run 39 are the final
 stage's, those of run 31 the ECO stage's.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst
@@ -154,5 +160,6 @@ stage's, those of run 31 the ECO stage's.
 .. _b0.rst: b0.rst
 .. _signoff_release.rst: signoff_release.rst
 .. _signoff_1_1.rst: signoff_1_1.rst
+.. _signoff_1_2.rst: signoff_1_2.rst
 .. _top_ir_pins.rst: top_ir_pins.rst
 .. _bench_b0.rst: bench_b0.rst

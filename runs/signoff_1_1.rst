@@ -145,7 +145,9 @@ record top_ir_pins, in a scratch build that links the clone's files), with the s
 
 ``make views`` is not part of ``make signoff``. It ran afterwards in the same clone and wrote
 GDS, LEF, Liberty at each corner (one corner a session), netlist, SPEF and SDC of A0 and B0 at
-both levels in under 4 minutes, every layout stage reading its inputs as unchanged.
+both levels in under 4 minutes, every layout stage reading its inputs as unchanged. It did merge
+both levels' A0 GDS again, with new time stamps and so new checksums, which later left the top's
+power check without the partition's report in that clone (record top_power, runs 92 and 93).
 
 Not run or not judged
 ---------------------
