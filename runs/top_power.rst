@@ -149,4 +149,7 @@ power,ir`` in the fresh clone of release 1.1 (commit 905a8c6) in which
   cell, to the file of 12:53 (184 cells each). Both levels' A0 and B0 GDS were
   merged through the new stages there.
 * The valid retry of the check on a partition report that matches is the whole
-  run of the top in ``make signoff`` at commit 9cb7ef3 (runs 95 to 99).
+  run of the top in ``make signoff`` at commit 9cb7ef3 (runs 95 to 99). There
+  power counted each partition with the 126.2 mW of its own run, and the check
+  read 6.75% VDD at u_tile2 and 5.91% VSS at u_tile0, at the partition nodes,
+  as run 86 (run 97; run 99 at B0 the same). The ``tool:`` row stays.
