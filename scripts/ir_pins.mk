@@ -26,3 +26,22 @@ ir-pins: FORCE
 	else \
 	  echo "ir pins: FAIL in $$(( $$(date +%s) - start )) s, see $$folder"; exit 1; \
 	fi
+
+# GRID TRIAL
+# The static drop of a trial grid (GRID_FILE, a grid script like flow/grid_filter/pdn.tcl) on the
+# floorplan database, with no placement. Each partition draws the power of its own sign-off run at
+# its pins' midpoints, as the sign-off's drop check loads it, and each candidate FIFO 8.2 mW (its
+# share of the top's power map and the specification's 1.6 mW). Nothing else draws.
+GRID_FILE ?= flow/grid_filter/pdn.tcl
+GRID_TRIAL_FIFO_MW ?= 8.2
+
+.PHONY: grid-trial
+grid-trial: FORCE
+	@folder=$(BUILD)/grid_filter/grid_trial; rm -rf $$folder; mkdir -p $$folder; \
+	REPORT_DIR=$$folder GRID_FILE=$(GRID_FILE) FIFO_MW=$(GRID_TRIAL_FIFO_MW) BUILD_DIR=$(BUILD)/grid_filter THREADS=$(IR_PINS_THREADS) \
+	  $(LAYOUT_SESSION) scripts/grid_trial.tcl > $$folder/network.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^grid trial: networks done$$' $$folder/network.log; then \
+	  grep '^grid trial' $$folder/network.log || tail -n 10 $$folder/network.log; exit 1; \
+	fi; \
+	python3 scripts/grid_trial.py --reports $$folder --partition-run $(IR_PINS_PARTITION_RUN) | tee $$folder/grid_trial.rpt; \
+	exit $${PIPESTATUS[0]}
