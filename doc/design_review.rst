@@ -273,3 +273,27 @@ Review of the specification
      - The specification derives the round time and bounds the status lag at
        400 cycles.
      - ``+test=config``
+
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - A request that the register block does not acknowledge, because its
+       APB reset holds it, keeps the status snapshot taken as the request
+       rose. After an APB reset of more than about 400 cycles the first
+       refresh then carries counts thousands of cycles old, past the
+       400-cycle status lag.
+     - medium
+     - A request left without an acknowledge for 128 clk_core cycles is
+       withdrawn, and raised again after the 64-cycle guard with a new
+       snapshot.
+     - ``+test=reset_apb`` (a long APB reset in mid-traffic)

@@ -315,7 +315,10 @@ sees the acknowledge. The same round carries the status counters the other
 way. After its reset the core raises a request only once it sees the
 acknowledge low, so its first copy comes from a capture made after the
 reset. With two-stage synchronizers a round takes at most about 130 clk_core
-cycles, and a write waits at most two rounds.
+cycles, and a write waits at most two rounds. A request that sees no
+acknowledge for 128 clk_core cycles, as while the register block is held in
+its APB reset, is withdrawn and raised again after the 64-cycle guard, so
+the status snapshot that it carries is taken anew.
 
 A write that completes at least 400 clk_core cycles before a super-tile's
 first source beat applies to that super-tile, and one that completes before

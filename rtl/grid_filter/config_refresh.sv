@@ -1,6 +1,7 @@
 // Core side of the configuration and status handshake with the register block.
 module config_refresh #(
-  parameter int GUARD_CYCLES = 64
+  parameter int GUARD_CYCLES = 64,
+  parameter int WAIT_CYCLES = 128
 ) (
   input  logic        clk,
   input  logic        logic_reset,
@@ -15,6 +16,7 @@ module config_refresh #(
 
   logic                             acknowledge_seen;
   logic [$clog2(GUARD_CYCLES)-1:0]  guard;
+  logic [$clog2(WAIT_CYCLES)-1:0]   wait_count;
 
   sync_cell u_acknowledge_sync (
     .clk(clk),
@@ -27,6 +29,9 @@ module config_refresh #(
   // the register block needs to see it low, so a request cut short by the
   // reset never overlaps the next one. The status hold has no reset for
   // the same reason, and changes only while the request is low.
+  // A request left without an acknowledge for WAIT_CYCLES, as through an
+  // APB reset, is withdrawn the same way, so the next round carries a fresh
+  // status hold and not one taken before the register block's reset.
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       request <= 1'b0;
@@ -38,9 +43,15 @@ module config_refresh #(
       end
       if (!request && !acknowledge_seen && (guard == 0)) begin
         request <= 1'b1;
+        wait_count <= '1;
       end else if (request && acknowledge_seen) begin
         request <= 1'b0;
         config_valid <= 1'b1;
+      end else if (request && (wait_count == 0)) begin
+        request <= 1'b0;
+        guard <= '1;
+      end else if (request) begin
+        wait_count <= wait_count - 1'b1;
       end
     end
   end
