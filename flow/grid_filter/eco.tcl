@@ -26,111 +26,186 @@ proc cell_signature {block} {
   }
   list [llength [$block getInsts]] $width
 }
-set before [cell_signature $block]
-global_route -start_incremental
+# Each further round starts from the extracted wires of the one before, whose hold buffers and
+# rerouted nets leave some ends short again. Routing the changed nets again can also lose what the
+# repair won, so the round that ends with the best setup is kept.
+set best_round 0
+set best_setup ""
+set best_dir [file join $build_dir eco_best]
+for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
+  set before [cell_signature $block]
+  global_route -start_incremental
 
-# USEFUL SKEW AT CAPTURE REGISTERS
-# The bits of one crossbar queue head lie up to 165 um apart in the spine and hang on leaves that
-# the tree reaches 10 ps apart, so the compare that shifts a queue misses setup from a late leaf
-# into an early one by what sizing cannot win back. A register that ends such a path within the
-# skew target takes its clock through a buffer of its own leaf, if the paths that it launches keep
-# 40 ps of setup and its data inputs 20 ps of hold, since the buffer delays it by about 25 ps at
-# the slow corner and 12 ps at the fast one. Port registers stay on their leaves, because
-# their spread about the mean arrival is limited.
-proc worst_pin_slack {pins property} {
-  set worst ""
-  foreach pin $pins {
-    set slack [get_property $pin $property]
-    if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
+  # USEFUL SKEW AT CAPTURE REGISTERS
+  # The bits of one crossbar queue head lie up to 165 um apart in the spine and hang on leaves that
+  # the tree reaches 10 ps apart, so the compare that shifts a queue misses setup from a late leaf
+  # into an early one by what sizing cannot win back. A register that ends such a path within the
+  # skew target takes its clock through a buffer of its own leaf, if the paths that it launches keep
+  # 40 ps of setup and its data inputs 20 ps of hold, since the buffer delays it by about 25 ps at
+  # the slow corner and 12 ps at the fast one. Port registers are left to the step below.
+  proc worst_pin_slack {pins property} {
+    set worst ""
+    foreach pin $pins {
+      set slack [get_property $pin $property]
+      if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
+  set_propagated_clock [all_clocks]
+  set skew_target 10
+  set port_registers [dict create]
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+  # A register can be delayed when the paths that it launches keep 40 ps of setup and its data
+  # inputs 20 ps of hold. The scan input is left out, because the shift mode's hold repair below
+  # pads it after the delay.
+  proc delayable_clock_pin {register} {
+    set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock"]
+    set launch [worst_pin_slack [get_pins -of_objects $register -filter "direction == output"] slack_max]
+    set data {}
+    foreach pin [get_pins -of_objects $register -filter "direction == input && is_clock == 0"] {
+      if {![regexp {/(SI|SE)$} [get_full_name $pin]]} {
+        lappend data $pin
+      }
+    }
+    set hold [worst_pin_slack $data slack_min]
+    if {[llength $clock_pin] != 1 || $launch eq "" || $launch < 40 || ($hold ne "" && $hold < 20)} {
+      return ""
+    }
+    return $clock_pin
+  }
+
+  set late_registers [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_target] {
+    set register [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {[llength $register] != 1} {
+      continue
+    }
+    set name [get_full_name $register]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+        || [dict exists $port_registers $name]} {
+      continue
+    }
+    set clock_pin [delayable_clock_pin $register]
+    if {$clock_pin ne ""} {
+      dict set late_registers [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1
     }
   }
-  return $worst
-}
+  set skewed [tcl::mathop::+ 0 {*}[lmap pins [dict values $late_registers] { dict size $pins }]]
 
-set_propagated_clock [all_clocks]
-set skew_target 10
-set port_registers [dict create]
-foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-  dict set port_registers [get_full_name $cell] 1
-}
-set late_registers [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_target] {
-  set register [get_cells -of_objects [get_property $path endpoint]]
-  set name [get_full_name $register]
-  set master [[$block findInst $name] getMaster]
-  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
-      || [dict exists $port_registers $name]} {
-    continue
+  # PORT REGISTERS AHEAD OF THE MEAN
+  # Port budgets count from the tree's mean arrival, and the sign-off holds every port register to
+  # 5% of the period about it. A port register that the tree reaches over 25 ps ahead of the mean
+  # at the slow corner takes its clock through a buffer of its own leaf as well, on the same terms.
+  # Arrivals and the mean are those of the port budgets, midway between early and late.
+  set slow_arrivals [dict get [::clock_arrival::sinks clk_core] slow]
+  set slow_mean [::clock_arrival::mean $slow_arrivals]
+  set early_ports 0
+  dict for {pin arrival} $slow_arrivals {
+    set name [get_full_name [$pin instance]]
+    if {![dict exists $port_registers $name] || $arrival > $slow_mean - 25} {
+      continue
+    }
+    set clock_pin [delayable_clock_pin [get_cells $name]]
+    if {$clock_pin ne ""} {
+      dict set late_registers [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1
+      incr early_ports
+    }
   }
-  set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock"]
-  set launch [worst_pin_slack [get_pins -of_objects $register -filter "direction == output"] slack_max]
-  set hold [worst_pin_slack [get_pins -of_objects $register -filter "direction == input && is_clock == 0"] slack_min]
-  if {[llength $clock_pin] != 1 || $launch eq "" || $launch < 40 || ($hold ne "" && $hold < 20)} {
-    continue
+  dict for {leaf pins} $late_registers {
+    insert_buffer -load_pins [get_pins [dict keys $pins]] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -buffer_name skew_buffer -net_name skew_net
   }
-  dict set late_registers [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1
-}
-dict for {leaf pins} $late_registers {
-  insert_buffer -load_pins [get_pins [dict keys $pins]] -buffer_cell BUFx4f_ASAP7_75t_L \
-    -buffer_name skew_buffer -net_name skew_net
-}
-set delayed [tcl::mathop::+ 0 {*}[lmap pins [dict values $late_registers] { dict size $pins }]]
-puts "eco: $delayed capture registers on [dict size $late_registers] leaves clocked through a skew buffer"
+  puts "eco: $skewed capture registers and $early_ports port registers over 25 ps ahead of the mean\
+    ([format %.1f $slow_mean] ps) on [dict size $late_registers] leaves clocked through a skew buffer"
 
-# FUNCTIONAL SETUP ON EXTRACTED WIRES
-# Setup is repaired on the extracted wires of the routed database, and on nothing else. A margin
-# of 10 ps resized more cells and ended worse than 5 ps.
-puts "eco: setup [format %.1f [sta::worst_slack -max]] ps on extracted wires"
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-}
+  # FUNCTIONAL SETUP ON EXTRACTED WIRES
+  # Setup is repaired on the extracted wires of the routed database, and on nothing else. A margin
+  # of 10 ps resized more cells and ended worse than 5 ps.
+  puts "eco: setup [format %.1f [sta::worst_slack -max]] ps on extracted wires"
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+  }
 
-# SHIFT MODE
-# Hold and slew of the shift mode are repaired on the extracted wires, on which this timer agreed
-# with sign-off within 2 ps, where global-route estimates put the handshake 27 ps further off.
-# scan_en and scan_mode stay free, so that the registers behind clock gates are timed and the
-# scan_en and scan_mode nets keep their slew. The hold margin of 5 ps, which a register loses in
-# flat timing against its own level, is added to the uncertainty, because the tool pads ends
-# that meet hold narrowly unless the margin of the repair is below zero.
-read_sdc -mode shift [file join $repo constraints $design.shift.sdc]
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_propagated_clock [all_clocks]
-set_clock_uncertainty -hold 13 [all_clocks]
-puts "eco: shift hold [format %.1f [sta::worst_slack -min]] ps with the margin, [sta::max_slew_violation_count] slew misses"
-repair_timing -hold -hold_margin -0.5
-buffer_slew_misses [file join $build_dir eco.shift_slew.rpt]
-
-# FUNCTIONAL MODE
-# Global-route estimates stand in for the changed nets, for the hold repair alone. They read
-# setup 24 to 68 ps below the extracted wires. A setup repair on them was taken back whole in
-# runs T7 to T10, and once the queue heads met on the extracted wires it kept 2,817 resized cells
-# and left -29.6 ps after routing (T11).
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-puts "eco: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps on estimates"
-if {[sta::worst_slack -min] < 0} {
-  # The tool pads ends that meet hold narrowly by a share of the whole area, the partitions
-  # included, which would fill the spine with buffers. A margin just under zero turns that off.
+  # SHIFT MODE
+  # Hold and slew of the shift mode are repaired on the extracted wires, on which this timer agreed
+  # with sign-off within 2 ps, where global-route estimates put the handshake 27 ps further off.
+  # scan_en and scan_mode stay free, so that the registers behind clock gates are timed and the
+  # scan_en and scan_mode nets keep their slew. The hold margin of 5 ps, which a register loses in
+  # flat timing against its own level, is added to the uncertainty, because the tool pads ends
+  # that meet hold narrowly unless the margin of the repair is below zero.
+  read_sdc -mode shift [file join $repo constraints $design.shift.sdc]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -hold 13 [all_clocks]
+  puts "eco: shift hold [format %.1f [sta::worst_slack -min]] ps with the margin, [sta::max_slew_violation_count] slew misses"
   repair_timing -hold -hold_margin -0.5
-}
+  buffer_slew_misses [file join $build_dir eco.shift_slew.rpt]
 
-buffer_bare_ports
-detailed_placement
-global_route -end_incremental
-if {[cell_signature $block] eq $before} {
-  puts "eco: no cell changed, the routed database stands"
-  exit
-}
-route_in_detail [file join $build_dir eco.drc.rpt]
-for {set round 1} {$round <= 3 && [report_router_violations [file join $build_dir eco.drc.rpt]] > 0} {incr round} {
-  reroute_router_markers [file join $build_dir eco.drc.rpt]
-}
-save_stage eco
-report_router_violations [file join $build_dir eco.drc.rpt]
+  # FUNCTIONAL MODE
+  # Global-route estimates stand in for the changed nets, for the hold repair alone. They read
+  # setup 24 to 68 ps below the extracted wires. A setup repair on them was taken back whole in
+  # runs T7 to T10, and once the queue heads met on the extracted wires it kept 2,817 resized cells
+  # and left -29.6 ps after routing (T11).
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  puts "eco: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps on estimates"
+  if {[sta::worst_slack -min] < 0} {
+    # The tool pads ends that meet hold narrowly by a share of the whole area, the partitions
+    # included, which would fill the spine with buffers. A margin just under zero turns that off.
+    repair_timing -hold -hold_margin -0.5
+  }
 
-if {[extract_wires [file join $build_dir eco.spef]]} {
+  buffer_bare_ports
+  detailed_placement
+  global_route -end_incremental
+  if {[cell_signature $block] eq $before} {
+    puts "eco: round $eco_round changed no cell, the routed database stands"
+    break
+  }
+  route_in_detail [file join $build_dir eco.drc.rpt]
+  for {set reroute 1} {$reroute <= 3 && [report_router_violations [file join $build_dir eco.drc.rpt]] > 0} {incr reroute} {
+    reroute_router_markers [file join $build_dir eco.drc.rpt]
+  }
+  save_stage eco
+  report_router_violations [file join $build_dir eco.drc.rpt]
+
+  if {![extract_wires [file join $build_dir eco.spef]]} {
+    break
+  }
   report_stage eco
+  set round_setup [sta::worst_slack -max]
+  puts "eco: round $eco_round ends with setup [format %.1f $round_setup] ps, hold [format %.1f [sta::worst_slack -min]] ps on extracted wires"
+  if {$best_setup eq "" || $round_setup > $best_setup} {
+    set best_round $eco_round
+    set best_setup $round_setup
+    file delete -force $best_dir
+    file mkdir $best_dir
+    foreach file [glob [file join $build_dir eco.{odb,def,spef}] [file join $build_dir eco.*.rpt]] {
+      file copy $file $best_dir
+    }
+  }
+  if {$round_setup >= 0} {
+    break
+  }
+}
+if {$best_round > 0 && $best_round != $eco_round} {
+  foreach file [glob [file join $best_dir eco.*]] {
+    file copy -force $file $build_dir
+  }
+  puts "eco: round $best_round kept, with setup [format %.1f $best_setup] ps"
 }

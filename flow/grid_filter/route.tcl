@@ -16,10 +16,14 @@ report_stage groute
 # REPAIR ON GLOBAL ROUTES
 # Slew is not repaired again here. On the global routes that repair buffered some 5,000 nets that
 # met their limits narrowly, all in the middle of the spine, and left over 20,000 router markers.
+# Hold is repaired ahead of the setup repair as well as after it. The setup repair is undone
+# whole where it leaves hold worse, and with the source port's hold misses of up to 10 ps that
+# the tree stage leaves on these routes, one that had reached -16 ps was undone at -52 ps.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
 # The tool pads ends that meet hold narrowly by a share of the whole area, the partitions
 # included, which would fill the spine with buffers. A margin just under zero turns that off.
+repair_timing -hold -hold_margin -0.5
+repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin -0.5
 buffer_bare_ports
 detailed_placement
