@@ -20,9 +20,9 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2
 # PARTITION CENTRE STRAPS
 # A partition's current is drawn at the midpoints of its M6 pins, on its vertical centre line, in
 # the sign-off's drop model, and the pins are too thin to carry it sideways to the regular M7
-# straps. Four extra straps stand on each centre line, VSS, VDD, VSS and VDD from the west, 0.4
-# and 1.2 um from it, so that each pin has a via of its rail on both sides of its midpoint. The
-# two west partitions share one centre line and the two east ones another.
+# straps. Four extra straps stand about each centre line, two VSS straps on its west and two VDD
+# straps on its east, 0.4 and 1.2 um from it, so that each pin meets a via of its rail 0.13 um
+# from its midpoint. The two west partitions share one centre line and the two east ones another.
 set pdn_block [ord::get_db_block]
 set pdn_unit [$pdn_block getDbUnitsPerMicron]
 set pdn_core_left [expr {[[$pdn_block getCoreArea] xMin] / double($pdn_unit)}]
