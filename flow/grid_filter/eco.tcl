@@ -134,7 +134,11 @@ for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
 
   # FUNCTIONAL SETUP ON EXTRACTED WIRES
   # Setup is repaired on the extracted wires of the routed database, and on nothing else. A margin
-  # of 10 ps resized more cells and ended worse than 5 ps.
+  # of 10 ps resized more cells and ended worse than 5 ps. Flat timing across the levels counts the
+  # port budgets from the mean clock arrival of every register, the partitions' included, which
+  # lies about 12 ps ahead of the top's own, so this repair takes the stream outputs' 330 ps
+  # budget as 345 ps. The functional constraints are read again before the hold repair below.
+  set_output_delay {*}[at_mean_arrival clk_core] -max 345 [get_ports {src_ready res_valid res_data*}]
   puts "eco: setup [format %.1f [sta::worst_slack -max]] ps on extracted wires"
   if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100
