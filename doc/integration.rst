@@ -101,15 +101,18 @@ the block's origin (south-west corner):
 
 Each rail has 72 bumps, one every 50 um along a row, and every pad lies
 inside the die (605.34 x 302.67 um). A bump pad is 16 um square. The top's
-M9 and M8 straps are 1.6 um wide at a pitch of 10.8 um for each rail, so
-every pad covers at least one M9 strap of its own rail. The mesh drops
-through M7 straps onto the partitions' M6 supply pins. A pad joins each
-strap of its rail that lies wholly under it along the pad's whole height, so
-the sign-off configuration feeds such a strap at eight points, 2 um apart,
-over the 16 um of the pad. ``scripts/bump_sources.py`` writes these points
-into ``signoff/grid_filter.power.toml`` from the top's final DEF (768
-points a rail, one strap under each pad), and fails when a pad reaches
-beyond the die or covers no strap of its rail.
+M9 and M8 straps are 2 um wide at a pitch of 6 um for each rail, the widest
+metal that the rule deck allows at its wide-metal spacing, so every pad
+covers two or three M9 straps of its own rail. The mesh drops through M7
+straps onto the partitions' M6 supply pins, with four more M7 straps on
+each partition's vertical centre line, where the pins' midpoints lie. A pad
+joins each strap of its rail that lies wholly under it along the pad's
+whole height, so the sign-off configuration feeds such a strap at eight
+points, 2 um apart, over the 16 um of the pad.
+``scripts/bump_sources.py`` writes these points into
+``signoff/grid_filter.power.toml`` from the top's final DEF (1,344 points
+a rail, two or three straps under each pad), and fails when a pad reaches beyond the
+die or covers no strap of its rail.
 
 The plan before this one (VDD at (25 + 50 i, 25 + 50 j), VSS at
 (50 + 50 i, 25 + 50 j)) put the easternmost VSS pads 2.66 um beyond the
@@ -118,34 +121,30 @@ check missed by 0.04 points (record top_ir_pins, bump plan).
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add: 2.4% for the top (bump to partition pin) and 0.6%
-inside the partition. Both levels meet their shares by the own check; the
-sign-off's check of the top is open as a fault of the check:
+inside the partition. Both levels meet their shares in the sign-off and in
+the own check:
 
 ===========================  =====  ======  ======  ====================================
 drop                         share  VDD     VSS     run
 ===========================  =====  ======  ======  ====================================
-grid_tile, inside            0.6%   0.40%   0.38%   run 85 (sign-off, pass)
-grid_filter, at the          2.4%   1.78%   1.62%   run 86 map (own check, partitions
-partition pins                                      by their current maps; run 89)
-grid_filter, top cells       2.4%   2.20%   2.08%   run 86 map (own check, the FIFO
-                                                    macros; run 89)
-grid_filter, sign-off check  .      6.75%   5.91%   run 86, a ``tool:`` row in
-                                                    ``signoff/pending``
+grid_tile, inside            0.6%   0.40%   0.38%   run 126 (sign-off)
+grid_filter, sign-off check  2.4%   2.07%   1.86%   run 127 (sign-off, partitions at
+                                                    their pins' midpoints)
+grid_filter, at the          2.4%   0.83%   0.70%   run 125 (own check, partitions by
+partition pins                                      their current maps)
+grid_filter, top cells       2.4%   1.47%   1.59%   run 125 (own check)
 ===========================  =====  ======  ======  ====================================
 
-The sign-off check loads each partition at the midpoints of its M6 pins, in
-one column, and the pins alone then drop 14 to 29 mV, so its figure is no
-measure of the top's grid. That item stands in ``signoff/pending`` as a
-fault of the check (``tool:``). The project's own check, ``make ir-pins``,
-solves the top's supply network with each partition's current spread over
-its 676 M6-M7 crossings a rail by the partition's own current map and the
-top's cells loaded by the top's sign-off power map (record top_ir_pins).
-At release 1.1 the worst top loads are the candidate FIFOs (2.20% VDD,
-2.08% VSS), and the partition pins read 1.78% and 1.62%, 2.18% and 2.00%
-with the partition's own drop against the 3% of both levels.
+The sign-off check loads each partition at the midpoints of its M6 pins,
+which lie on the partition's vertical centre line, so the top carries four
+extra M7 straps on each centre line (record top_grid). The project's own
+check, ``make ir-pins``, solves the top's supply network with each
+partition's current spread over its M6-M7 crossings by the partition's own
+current map and the top's cells loaded by the top's sign-off power map
+(record top_ir_pins).
 
 Power on the stress workload is 126.2 mW for one partition (run 23) and
-560 mW for the block (run 86).
+561 mW for the block (run 127).
 Both take the SRAMs at the specification's per-macro figures, so they are
 estimates.
 
@@ -328,28 +327,16 @@ from the B0 ECO of the partition of run 38 and the top of run 39 (runs 49
 and 52). The top's three timing models warn that exceptions given with
 ``-through`` or ``-to`` are left out of the model, as at A0.
 
-What is not signed off
-----------------------
+Sign-off state
+--------------
 
-The block is not signed off (release 1.0, commit 771845e, whose
-``make signoff`` ran as one command from a fresh clone, runs 76 to 80). The
-partition's whole sign-off run ends in SIGNOFF PASS at A0 (run 77) and at B0
-(run 79). The top's whole run at A0 (run 78) passes every check but the IR
-drop and ends SIGNOFF OPEN. Every open item stands in ``signoff/pending``
-with its figure:
+At release 1.3 (commit 0aaf7db, ``make signoff`` from a fresh clone, runs
+125 to 129) every whole sign-off run ends SIGNOFF PASS: the partition at A0
+(run 126) and B0 (run 128), the top at A0 (run 127) and B0 (run 129).
+``signoff/pending`` is removed. What the block still needs from outside:
 
-* Top: IR drop, a fault of the sign-off check (above), with the own check
-  standing in.
-* Top: flat timing across both levels misses setup by 1.4 ps on the
-  crossbar queue heads, through the flow's timer on tied gate inputs, where
-  the sign-off passes the same path at +4.0 ps (run 78, record
-  top_timing). Useful skew in the ECO stage after the release takes the
-  flat check to +4.1 ps (run 70), without a sign-off run yet.
-* B0 top: its whole run (run 80) ends SIGNOFF OPEN on the same IR drop and
-  on 304 rerouted nets against the project's goal of 200, of which 225 the
-  router moved to make room for the ECO's wires. A route that holds every
-  other wire after the release leaves 79, the touched nets alone (run 75),
-  without a whole sign-off run yet.
 * The fabric adapter's owner has not accepted the pin order.
+* Whether a package takes the checkerboard bump plan is for the chip's bump
+  map to settle.
 * Every timing figure and timing model rests on the SRAMs' typical-only
   views, and the power figures on the specification's per-macro estimates.

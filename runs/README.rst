@@ -110,6 +110,36 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 97     grid_filter  sign-off (whole)     +7.2      .          +6.2    0         0       7,461       `signoff_1_2.rst`_
 98     grid_tile    sign-off (B0)        +20.2     0          +13.3   0         0       15,866      `signoff_1_2.rst`_
 99     grid_filter  sign-off (B0)        +7.1      .          +6.0    0         0       7,461       `signoff_1_2.rst`_
+100    grid_filter  grid trial (G0)      .         .          .       .         .       .           `top_grid.rst`_
+101    grid_filter  grid trial (G1)      .         .          .       .         .       .           `top_grid.rst`_
+102    grid_filter  grid trial (G2)      .         .          .       .         .       .           `top_grid.rst`_
+103    grid_filter  grid trial (G3)      .         .          .       .         .       .           `top_grid.rst`_
+104    grid_filter  grid trial (G4)      .         .          .       .         .       .           `top_grid.rst`_
+105    grid_filter  grid trial (G5)      .         .          .       .         .       .           `top_grid.rst`_
+106    grid_filter  grid trial (G6)      .         .          .       .         .       .           `top_grid.rst`_
+107    grid_filter  grid trial (G7)      .         .          .       .         .       .           `top_grid.rst`_
+108    grid_filter  grid trial (G8)      .         .          .       .         .       .           `top_grid.rst`_
+109    grid_filter  final                +1.9      0          +3.2    0         0       .           `top_grid.rst`_
+110    grid_filter  final                -23.1     -338       +5.9    0         0       .           `top_grid.rst`_
+111    grid_filter  final                -9.8      -114       -6.4    0         0       .           `top_grid.rst`_
+112    grid_filter  final                -0.2      -0.2       -3.4    0         0       .           `top_grid.rst`_
+113    grid_filter  final                -4.8      -7.9       -3.4    0         0       .           `top_grid.rst`_
+114    grid_tile    sign-off (whole)     +20.2     .          +13.3   0         0       15,866      `top_grid.rst`_
+115    grid_filter  sign-off (whole)     -0.4      .          .       0         0       .           `top_grid.rst`_
+116    grid_filter  final                +5.4      0          +1.2    0         0       .           `top_grid.rst`_
+117    grid_tile    sign-off (whole)     +20.2     .          +13.3   0         0       15,866      `top_grid.rst`_
+118    grid_filter  final                -26.4     -43        +5.2    0         0       .           `top_grid.rst`_
+119    grid_filter  final                -17.3     -64        +5.1    0         0       .           `top_grid.rst`_
+120    grid_filter  final                +1.3      0          +6.3    0         0       .           `top_grid.rst`_
+121    grid_filter  sign-off (whole)     +7.4      .          +2.9    0         0       7,922       `top_grid.rst`_
+122    grid_filter  flat timing (own)    -2.3      -2.3       +3.0    .         .       .           `top_grid.rst`_
+123    grid_filter  final                +1.4      0          +6.4    0         0       .           `top_grid.rst`_
+124    both         CI (fresh clone)     .         .          .       .         .       .           README, Building and testing
+125    both         final (A0, B0)       +1.4      0          +6.4    0         0       .           `signoff_1_3.rst`_
+126    grid_tile    sign-off (whole)     +20.2     0          +13.3   0         0       15,866      `signoff_1_3.rst`_
+127    grid_filter  sign-off (whole)     +6.1      .          +1.8    0         0       7,921       `signoff_1_3.rst`_
+128    grid_tile    sign-off (B0)        +20.2     0          +13.3   0         0       15,866      `signoff_1_3.rst`_
+129    grid_filter  sign-off (B0)        +6.0      .          +3.0    0         0       7,921       `signoff_1_3.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -145,7 +175,17 @@ the partition's GDS merged again with a new checksum. Run 94 is ``make ci`` from
 with the function checks side by side and the layout checks in two lanes: 17 passed, 0 failed,
 0 pending in 32 minutes beside ``make signoff``, with at most 3.8 GB. Runs 95 to 99 are ``make signoff`` at release 1.2,
 commit 9cb7ef3, from a fresh clone; its DEFs and every sign-off figure equal release 1.1's. The figures of run 39 are the final
-stage's, those of run 31 the ECO stage's.
+stage's, those of run 31 the ECO stage's. Runs 100 to 108 are grid trials on the floorplan
+(G0 to G8), whose figures stand in record top_grid. Run 109 rebuilt commit 78eb905 on a new
+machine. Runs 110 to 123 lay out the top on the new grid: 110 to 113 and 116 on the netlist of
+release 1.2, 118 to 123 on the netlist with the status refresh fix. For runs 111 to 113 the
+hold column is the final stage's, whose reference pin for the port budgets differs from the ECO
+stage's. Run 114 ran a draft of the bench and failed its gate-level runs; run 117 repeats it on
+the committed bench and passes. Run 115 failed its drop check on the feed points of the old
+grid and its levels check on run 114. Run 124 is ``make ci`` from a fresh clone of commit 0aaf7db
+with an empty HOME: 17 passed, 0 failed, 0 pending in 10.5 minutes. Runs 125 to 129 are ``make
+signoff`` at release 1.3, commit 0aaf7db, from a fresh clone; the figures of run 125 are the top's
+flow figures, equal to run 123's.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst
 .. _tile_signoff_timing.rst: tile_signoff_timing.rst
@@ -163,3 +203,5 @@ stage's, those of run 31 the ECO stage's.
 .. _signoff_1_2.rst: signoff_1_2.rst
 .. _top_ir_pins.rst: top_ir_pins.rst
 .. _bench_b0.rst: bench_b0.rst
+.. _top_grid.rst: top_grid.rst
+.. _signoff_1_3.rst: signoff_1_3.rst

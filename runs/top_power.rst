@@ -153,3 +153,11 @@ power,ir`` in the fresh clone of release 1.1 (commit 905a8c6) in which
   power counted each partition with the 126.2 mW of its own run, and the check
   read 6.75% VDD at u_tile2 and 5.91% VSS at u_tile0, at the partition nodes,
   as run 86 (run 97; run 99 at B0 the same). The ``tool:`` row stays.
+
+Later finding
+-------------
+
+The first point under "Not met and not checked" does not hold. A grid with M7 straps beside each
+partition's centre line, where the pins' midpoints lie, and wider M8 and M9 straps passes the
+check at 2.07% VDD and 1.86% VSS (record top_grid, runs 121 and 127). The row in
+``signoff/pending`` is removed.
