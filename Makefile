@@ -21,7 +21,7 @@ BLACKBOXES_grid_filter := grid_tile
 BLOCKS_grid_tile :=
 BLOCKS_grid_filter := grid_tile
 
-FLOW_common := $(filter-out flow/common/picture.tcl flow/common/eco_%.tcl,$(sort $(wildcard flow/common/*.tcl)))
+FLOW_common := $(filter-out flow/common/picture.tcl flow/common/eco_%.tcl,$(sort $(wildcard flow/common/*.tcl))) $(LAYOUT_HOOKS)
 SDC_common := /opt/signoff/sdc.tcl
 
 # CONTENT STAMPS
@@ -135,8 +135,15 @@ ci-flow: $(BUILD)/grid_tile/eco.stamp $(BUILD)/grid_filter/eco.stamp $(BUILD)/gr
 	done; exit $$status
 .PHONY: ci-flow
 
-check-%: $(BUILD)/%/place.stamp
-	DESIGN=$* STAGE_DB=$(BUILD)/$*/place.odb $(LAYOUT_SESSION) scripts/floorplan_check.tcl 2>&1 | grep -v '^read \|generated-by' | tee $(BUILD)/$*/floorplan_check.rpt; exit $${PIPESTATUS[0]}
+# FLOORPLAN
+# The placed database is held to every floorplan target, and the final one to utilization too.
+floorplan_check = DESIGN=$(1) STAGE_NAME=$(2) STAGE_DB=$(3) $(LAYOUT_SESSION) scripts/floorplan_check.tcl 2>&1 \
+  | grep -v '^read \|generated-by' | tee $(4); test $${PIPESTATUS[0]} -eq 0
+check-%: $(BUILD)/%/place.stamp $(BUILD)/%/final.stamp
+	@status=0; \
+	$(call floorplan_check,$*,placed,$(BUILD)/$*/place.odb,$(BUILD)/$*/floorplan_check.rpt) || status=1; \
+	$(call floorplan_check,$*,final,$(BUILD)/$*/final.odb,$(BUILD)/$*/floorplan_check.final.rpt) || status=1; \
+	exit $$status
 
 # OWN CHECKS
 include tools/checks.mk

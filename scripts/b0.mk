@@ -124,6 +124,12 @@ $(foreach level,$(B0_LEVELS),equivalence-b0-$(level)): equivalence-b0-%: $(B0_DI
 	@$(MAKE) --no-print-directory equivalence-$* BUILD=$(B0_DIR) CHECK_STAGE=b0 CHECK_NETLIST_$*=$(B0_DIR)/$*/checks/final.v \
 	  RTL_grid_tile="$(RTL_B0_grid_tile)" RTL_grid_filter="$(RTL_B0_grid_filter)" THREADS=$(THREADS)
 
+# UTILIZATION
+# The B0 final database of each level is held to the A0 targets.
+$(foreach level,$(B0_LEVELS),check-b0-$(level)): check-b0-%: $(B0_DIR)/%/b0.stamp
+	@$(call floorplan_check,$*,b0-final,$(B0_DIR)/$*/final.odb,$(B0_DIR)/$*/floorplan_check.rpt)
+check-b0: $(foreach level,$(B0_LEVELS),check-b0-$(level))
+
 # LEVEL TARGETS
 $(foreach level,$(B0_LEVELS),$(eval $(level)-b0: $(B0_DIR)/$(level)/b0.stamp $(B0_DIR)/$(level)/final.gds))
 $(foreach level,$(B0_LEVELS),$(eval $(level)-b0-timing: $(B0_DIR)/$(level)/timing.stamp))
@@ -132,4 +138,4 @@ equivalence-b0: $(foreach level,$(B0_LEVELS),equivalence-b0-$(level))
 base-xor: $(foreach level,$(B0_LEVELS),base-xor-$(level))
 base-xor-fault: $(foreach level,$(B0_LEVELS),base-xor-fault-$(level))
 .PHONY: $(foreach level,$(B0_LEVELS),$(level)-b0 $(level)-b0-timing equivalence-b0-$(level) base-xor-$(level) base-xor-fault-$(level))
-.PHONY: equivalence-b0 base-xor base-xor-fault
+.PHONY: equivalence-b0 base-xor base-xor-fault check-b0 $(foreach level,$(B0_LEVELS),check-b0-$(level))

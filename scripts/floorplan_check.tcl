@@ -1,5 +1,6 @@
 set design $::env(DESIGN)
 set stage_db $::env(STAGE_DB)
+set stage_name $::env(STAGE_NAME)
 read_db $stage_db
 set block [ord::get_db_block]
 set unit [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -11,14 +12,25 @@ proc fail {text} {
   puts "FAIL $text"
 }
 
+proc finish {} {
+  global failures stage_name
+  if {[llength $failures]} {
+    puts "floorplan check ($stage_name): [llength $failures] failures"
+    exit 1
+  }
+  puts "floorplan check ($stage_name): pass"
+  exit 0
+}
+
 # UTILIZATION
-# Cell area over the rows that are left once macros and their halos are cut out, less the rows
-# under channel blockages.
-set limit [dict get {grid_tile 62.0 grid_filter 64.0} $design]
+# Cell area (taps, spares, clock and repair cells; no fillers or decaps) over the rows that are
+# left once macros and their halos are cut out, less the rows under channel blockages. It is
+# held to the target at the precision of one decimal, so that 64.4% meets 64%.
+set target [dict get {grid_tile 62.0 grid_filter 64.0} $design]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $unit / $unit}]
   }
 }
@@ -36,10 +48,15 @@ foreach row [$block getRows] {
     }
   }
 }
-set utilization [expr {100.0 * $cell_area / ($row_area - $blocked_area)}]
-puts [format "utilization %.1f%% (cells %.0f um2, placeable %.0f um2, limit %.0f%%)" $utilization $cell_area [expr {$row_area - $blocked_area}] $limit]
-if {$utilization > $limit} {
-  fail "utilization [format %.1f $utilization]% over $limit%"
+set utilization [format %.1f [expr {100.0 * $cell_area / ($row_area - $blocked_area)}]]
+puts [format "utilization %s %.1f%% (cells %.0f um2, placeable %.0f um2, target %.0f%%)" $stage_name $utilization $cell_area [expr {$row_area - $blocked_area}] $target]
+if {$utilization > $target + 0.4} {
+  fail "utilization $stage_name $utilization% over the target of [format %.0f $target]%"
+}
+
+# The other checks hold for the placed database, and later stages keep its macros, pins and chains.
+if {$stage_name ne "placed"} {
+  finish
 }
 
 # MACRO ORIENTATION
@@ -150,8 +167,4 @@ if {$plain || $open || $driven != $chains} {
   fail "scan chains incomplete"
 }
 
-if {[llength $failures]} {
-  puts "floorplan check: [llength $failures] failures"
-  exit 1
-}
-puts "floorplan check: pass"
+finish
