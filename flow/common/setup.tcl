@@ -26,6 +26,18 @@ proc read_physical_libraries {} {
   foreach block $blocks { read_lef [file join $repo build $block $block.lef] }
 }
 
+# REPAIR SETTINGS
+# OpenROAD's own behaviour; the layout tool's hooks, where given, replace these.
+proc estimate_by_extraction_rules {} {}
+proc leave_out_noise_cures {} {}
+proc raise_placement_effort {} {}
+proc repair_hold_misses {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc read_constraints {} {
   global repo design platform_dir dont_use_cells
   read_sdc [file join $repo constraints $design.func.sdc]

@@ -3,6 +3,7 @@ source [file join $repo flow common report.tcl]
 source [file join $repo flow common routing.tcl]
 set ::clock_tree_built 1
 open_stage eco
+account_area final start
 
 # FILLERS
 # Plain fillers only, because decaps laid after routing can break spacing to the wires.

@@ -39,16 +39,19 @@ buffer_block_pins scan_mode
 # TIMING-DRIVEN PLACEMENT
 # The top's logic lies in a spine 43 um wide and 297 um tall, so its paths carry long wires. At
 # normal effort, repair stopped 84 ps short on paths of deep logic and wire.
-set_effort high
+raise_placement_effort
 global_placement -timing_driven -routability_driven -density 0.70 -skip_initial_place
+account_area place start
 
 # REPAIR
 # scan_en is held by case analysis, so its net needs -case_ports to get the upper levels of its tree.
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+account_area place design
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+account_area place setup
 detailed_placement
 improve_placement
 check_placement -verbose
