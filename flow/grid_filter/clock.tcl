@@ -3,6 +3,7 @@ source [file join $repo flow common report.tcl]
 source [file join $repo flow common ports.tcl]
 source [file join $repo flow common clock_tree.tcl]
 open_stage place
+account_area clock start
 
 # FIFO CLOCK PINS
 set macro_clocks [detach_macro_clocks {wclk rclk}]
@@ -16,6 +17,7 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 30
 set_propagated_clock [all_clocks]
 attach_macro_clocks $macro_clocks
+account_area clock tree
 
 # SCAN CHAINS
 # The same chains as at placement: top chain 4k + j follows partition k's chain 2j + 1, chain 14
@@ -33,6 +35,7 @@ restitch_scan_chains [clock_tree_registers [port_net pclk]] [list [port_net {sca
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+account_area clock design
 
 # Port budgets count from the tree's mean arrival once it is built, so the constraints are read again.
 set ::clock_tree_built 1
@@ -44,19 +47,23 @@ read_sdc [file join $repo constraints $design.func.sdc]
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
+account_area clock setup
 # Hold is repaired with the kit's delay cells, which the list of cells kept out bars together with
 # every other xp67 cell. One of them stands for three or four buffers, which keeps the padding of
 # the partitions' result inputs out of the rows in the middle of the spine.
 unset_dont_use [get_lib_cells */HB*xp67*]
-# The tool pads ends that meet hold narrowly by a share of the whole area, the partitions
-# included, which would fill the spine with buffers. A margin just under zero turns that off.
-repair_timing -hold -hold_margin -0.5
+# Only ends that miss are padded. Placement estimates put the source port's registers up to
+# 80 ps behind the tree's mean, twice what the routed tree gives, so what the tool keeps in hand
+# at ends that meet would be spent on estimates that routing does not bear out.
+repair_hold_misses -0.5
 set_dont_use [get_lib_cells */HB*xp67*]
+account_area clock hold
 buffer_bare_ports
 # A new port buffer can drive a long wire, such as scan_mode's to the four partitions.
 repair_design -case_ports
 detailed_placement
 check_placement -verbose
+account_area clock ports
 
 estimate_parasitics -placement
 report_stage clock

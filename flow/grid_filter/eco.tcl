@@ -5,6 +5,7 @@ source [file join $repo flow common routing.tcl]
 source [file join [file dirname [info script]] trees.tcl]
 set ::clock_tree_built 1
 open_stage route
+estimate_by_extraction_rules
 
 # The routed database goes on as it is unless extracted timing shows a miss. It is saved before
 # extraction, which drops the router's patches.
@@ -15,6 +16,7 @@ if {![extract_wires [file join $build_dir route.spef]]} {
   exit
 }
 report_stage extracted
+account_area eco start
 
 # REPAIR ON THE ROUTED DATABASE
 # Only real misses are repaired, and only the changed nets are routed again.
@@ -28,9 +30,13 @@ proc cell_signature {block} {
 }
 # Each further round starts from the extracted wires of the one before, whose hold buffers and
 # rerouted nets leave some ends short again. Routing the changed nets again can also lose what the
-# repair won, so the round that ends with the best setup is kept.
+# repair won, so the round that ends nearest to both targets is kept: the least of its setup slack
+# and its hold slack over the hold margin. Functional hold is held to 6 ps on this timer's
+# extraction: at release 1.3 the sign-off read the top's worst end 4.6 ps below it.
+set hold_margin 6
+set shift_hold_margin 2
 set best_round 0
-set best_setup ""
+set best_score ""
 set best_dir [file join $build_dir eco_best]
 for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
   set before [cell_signature $block]
@@ -111,8 +117,8 @@ for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
   # 5% of the period about it. A port register that the tree reaches over 25 ps ahead of the mean
   # at the slow corner takes its clock through a buffer of its own leaf as well, on the same terms.
   # Arrivals and the mean are those of the port budgets, midway between early and late.
-  set slow_arrivals [dict get [::clock_arrival::sinks clk_core] slow]
-  set slow_mean [::clock_arrival::mean $slow_arrivals]
+  set slow_arrivals [register_clock_arrivals clk_core slow]
+  set slow_mean [expr {[tcl::mathop::+ {*}[dict values $slow_arrivals]] / [dict size $slow_arrivals]}]
   set early_ports 0
   dict for {pin arrival} $slow_arrivals {
     set name [get_full_name [$pin instance]]
@@ -131,6 +137,7 @@ for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
   }
   puts "eco: $skewed capture registers and $early_ports port registers over 25 ps ahead of the mean\
     ([format %.1f $slow_mean] ps) on [dict size $late_registers] leaves clocked through a skew buffer"
+  account_area eco round${eco_round}_skew
 
   # FUNCTIONAL SETUP ON EXTRACTED WIRES
   # Setup is repaired on the extracted wires of the routed database, and on nothing else. A margin
@@ -143,40 +150,46 @@ for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
   if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100
   }
+  account_area eco round${eco_round}_setup
 
   # SHIFT MODE
   # Hold and slew of the shift mode are repaired on the extracted wires, on which this timer agreed
   # with sign-off within 2 ps, where global-route estimates put the handshake 27 ps further off.
   # scan_en and scan_mode stay free, so that the registers behind clock gates are timed and the
-  # scan_en and scan_mode nets keep their slew. The hold margin of 5 ps, which a register loses in
-  # flat timing against its own level, is added to the uncertainty, because the tool pads ends
-  # that meet hold narrowly unless the margin of the repair is below zero.
+  # scan_en and scan_mode nets keep their slew. Only ends under the margin are padded, with the
+  # kit's delay cells. In this mode the paths between pclk and clk_core are timed for hold too,
+  # from two trees with no common path, so the timers' readings of both trees add up: after a
+  # repair to 2 ps the sign-off read the crossing into config_copy[63] at -0.1 ps where this timer
+  # read +6.6 ps. Those paths take 7 ps more uncertainty here.
   read_sdc -mode shift [file join $repo constraints $design.shift.sdc]
   unset_case_analysis [get_ports {scan_en scan_mode}]
   set_propagated_clock [all_clocks]
-  set_clock_uncertainty -hold 13 [all_clocks]
-  puts "eco: shift hold [format %.1f [sta::worst_slack -min]] ps with the margin, [sta::max_slew_violation_count] slew misses"
-  repair_timing -hold -hold_margin -0.5
+  set_clock_uncertainty -hold 15 -from [get_clocks pclk] -to [get_clocks clk_core]
+  set_clock_uncertainty -hold 15 -from [get_clocks clk_core] -to [get_clocks pclk]
+  puts "eco: shift hold [format %.1f [sta::worst_slack -min]] ps, [sta::max_slew_violation_count] slew misses"
+  unset_dont_use [get_lib_cells */HB*xp67*]
+  repair_hold_misses $shift_hold_margin
+  set_dont_use [get_lib_cells */HB*xp67*]
   buffer_slew_misses [file join $build_dir eco.shift_slew.rpt]
+  account_area eco round${eco_round}_shift_hold
 
   # FUNCTIONAL MODE
-  # Global-route estimates stand in for the changed nets, for the hold repair alone. They read
-  # setup 24 to 68 ps below the extracted wires. A setup repair on them was taken back whole in
-  # runs T7 to T10, and once the queue heads met on the extracted wires it kept 2,817 resized cells
-  # and left -29.6 ps after routing (T11).
+  # Hold is repaired on the extracted wires too, and only at the ends under the margin, which
+  # covers the sign-off's reading of the worst ends below this timer's.
   read_constraints
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-  puts "eco: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps on estimates"
-  if {[sta::worst_slack -min] < 0} {
-    # The tool pads ends that meet hold narrowly by a share of the whole area, the partitions
-    # included, which would fill the spine with buffers. A margin just under zero turns that off.
-    repair_timing -hold -hold_margin -0.5
+  puts "eco: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+  if {[sta::worst_slack -min] < $hold_margin} {
+    unset_dont_use [get_lib_cells */HB*xp67*]
+    repair_hold_misses $hold_margin
+    set_dont_use [get_lib_cells */HB*xp67*]
   }
+  account_area eco round${eco_round}_hold
 
   buffer_bare_ports
   detailed_placement
   global_route -end_incremental
+  account_area eco round${eco_round}_ports
   if {[cell_signature $block] eq $before} {
     puts "eco: round $eco_round changed no cell, the routed database stands"
     break
@@ -193,17 +206,19 @@ for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
   }
   report_stage eco
   set round_setup [sta::worst_slack -max]
-  puts "eco: round $eco_round ends with setup [format %.1f $round_setup] ps, hold [format %.1f [sta::worst_slack -min]] ps on extracted wires"
-  if {$best_setup eq "" || $round_setup > $best_setup} {
+  set round_hold [sta::worst_slack -min]
+  set round_score [expr {min($round_setup, $round_hold - $hold_margin)}]
+  puts "eco: round $eco_round ends with setup [format %.1f $round_setup] ps, hold [format %.1f $round_hold] ps on extracted wires"
+  if {$best_score eq "" || $round_score > $best_score} {
     set best_round $eco_round
-    set best_setup $round_setup
+    set best_score $round_score
     file delete -force $best_dir
     file mkdir $best_dir
     foreach file [glob [file join $build_dir eco.{odb,def,spef}] [file join $build_dir eco.*.rpt]] {
       file copy $file $best_dir
     }
   }
-  if {$round_setup >= 0} {
+  if {$round_score >= 0} {
     break
   }
 }
@@ -211,5 +226,5 @@ if {$best_round > 0 && $best_round != $eco_round} {
   foreach file [glob [file join $best_dir eco.*]] {
     file copy -force $file $build_dir
   }
-  puts "eco: round $best_round kept, with setup [format %.1f $best_setup] ps"
+  puts "eco: round $best_round kept, [format %.1f $best_score] ps short of a target at worst"
 }

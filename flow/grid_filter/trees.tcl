@@ -242,3 +242,24 @@ proc reroute_router_markers {report} {
   detailed_route -output_drc $report -verbose 1
   return [llength $nets]
 }
+
+# CLOCK ARRIVALS AT REGISTERS
+# The latency of each rising-edge register of a clock at one corner, midway between its early and
+# late arrival, as the port budgets take it. Macros and clock gates are no sinks of the tree.
+proc register_clock_arrivals {clock corner} {
+  set arrivals [dict create]
+  set head "([get_name [get_clocks $clock]] ^) r "
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      error "no arrival of $clock at [get_full_name $pin] ($corner)"
+    }
+    dict set arrivals $pin [expr {($early + $late) / 2.0}]
+  }
+  return $arrivals
+}
