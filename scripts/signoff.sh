@@ -6,12 +6,24 @@ cd "$(dirname "$0")/.."
 
 step_logs=build/signoff_logs
 source scripts/steps.sh
-threads=${THREADS:-8}
 jobs=${SIGNOFF_JOBS:-8}
 
+# LOCK
+# A release run compares the locked files first. Where the sign-off command finds nothing to
+# compare it with, the run stops here, since its sign-off runs would read N/A for the lock.
+lock_line=$(signoff lock 2>&1 | tail -n 1)
+echo "lock: $lock_line"
+if [[ "$lock_line" != "LOCK PASS"* ]]; then
+  echo "not a release run: the lock was not compared and passed"
+  exit 1
+fi
+
 # LAYOUT
+# The recorded checksums of the released layouts are those of a build at eight layout threads.
+threads=8
 step a0-layout make THREADS=$threads grid_tile grid_filter
 step b0-layout make THREADS=$threads grid_tile-b0 grid_filter-b0
+step layout-hashes make check-layout-hashes
 
 # SIGN-OFF
 # A top run needs most of the machine's memory, so the runs go one after the other. The top's
@@ -61,6 +73,7 @@ step ir-pins make ir-pins
 step b0-equivalence make equivalence-b0
 step b0-base-layers make base-xor
 step b0-spares make spare-map-b0
+step b0-floorplan make check-b0
 
 if [ "${#open_runs[@]}" -ne 0 ]; then
   echo
