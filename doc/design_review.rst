@@ -297,3 +297,57 @@ Found in verification
        withdrawn, and raised again after the 64-cycle guard with a new
        snapshot.
      - ``+test=reset_apb`` (a long APB reset in mid-traffic)
+
+Review of release 1.3 and the speed grade's plan
+------------------------------------------------
+
+The rows S1, S4 and S5 bear on a speed grade at 750 ps, which is a later job. Release 1.4
+takes up S2 and S3, which hold for the 1.2 GHz design too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The port budgets scaled with the period would let the evidence and
+       stream paths miss in the chip at 750 ps.
+     - high
+     - The speed grade keeps the 1.2 GHz budgets (330 ps and 420 ps).
+     - open, for the speed grade
+   * - S2
+     - Utilization was measured on the placed database alone. The top of
+       release 1.3 reads 58.0% there and 67.0% on its final database, so a
+       miss of 64% passed.
+     - high
+     - The floorplan check measures the placed and the final database of
+       each level, and each B0 final database, and fails over the target.
+       The top's repairs were changed so that it meets 64% (record
+       top_area).
+     - ``make check-LEVEL`` and ``make check-b0`` in ``make signoff``; run
+       137 shows the check failing on the release 1.3 top
+   * - S3
+     - A later job that edits a shared flow file can change the released
+       databases without notice.
+     - medium
+     - The SHA-256 of the A0 and B0 DEF and GDS of both levels stands in
+       ``release/layouts.sha256``, and ``make signoff`` compares the rebuilt
+       files with it.
+     - ``make check-layout-hashes`` in ``make signoff``
+   * - S4
+     - The merge lane's loop, the partition's worst path, cannot be made
+       faster by a parameter.
+     - medium
+     - A stage that swaps of threshold voltage cannot close is cut again by
+       hand in the speed grade's patch set.
+     - open, for the speed grade
+   * - S5
+     - The grid's fallback doubles M7 in the crowded spine.
+     - medium
+     - The grid is settled by the grid trial before the speed grade's first
+       whole layout, with extra metal over the partitions.
+     - open, for the speed grade

@@ -140,6 +140,15 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 127    grid_filter  sign-off (whole)     +6.1      .          +1.8    0         0       7,921       `signoff_1_3.rst`_
 128    grid_tile    sign-off (B0)        +20.2     0          +13.3   0         0       15,866      `signoff_1_3.rst`_
 129    grid_filter  sign-off (B0)        +6.0      .          +3.0    0         0       7,921       `signoff_1_3.rst`_
+130    grid_filter  final                +1.4      0          +6.4    .         0       8,022       `top_area.rst`_
+131    grid_filter  final                +5.1      0          +6.2    .         0       7,369       `top_area.rst`_
+132    grid_filter  sign-off (partial)   +9.7      .          -0.1    .         .       .           `top_area.rst`_
+133    grid_filter  final                +5.7      0          +9.1    .         0       .           `top_area.rst`_
+134    grid_filter  final                +5.1      0          +6.2    .         0       7,371       `top_area.rst`_
+135    grid_filter  sign-off (slack)     +9.7      .          +3.8    .         .       .           `top_area.rst`_
+136    grid_filter  flat timing (own)    +9.2      0          +3.5    .         .       .           `top_area.rst`_
+137    grid_filter  final (1.3 again)    +1.4      0          +6.4    .         .       8,022       `top_area.rst`_
+138    grid_filter  sign-off (whole)     +9.7      .          +3.8    0         0       7,270       `top_area.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -205,3 +214,4 @@ flow figures, equal to run 123's.
 .. _bench_b0.rst: bench_b0.rst
 .. _top_grid.rst: top_grid.rst
 .. _signoff_1_3.rst: signoff_1_3.rst
+.. _top_area.rst: top_area.rst

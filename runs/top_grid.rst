@@ -84,11 +84,24 @@ Rule deck on clips
 
 The kit's rule deck ran on three clips of the floorplan's GDS (the west centre line over
 ``u_tile2``, the east one over ``u_tile1``, and the spine round ``g_fifo[3]``), on the release
-1.2 grid and on G8. On M6 to M9 and their vias the new grid adds markers of two rules that the
-old grid breaks too, V7.M8.AUX.2 (189 against 147 on the west clip) and V8.W.1 (70 against 0),
-since every via under a wide M8 or M9 strap breaks them, and seven V7.W.1 markers on cuts that
-the clip's edge cuts short. The sign-off's rule check counts neither rule against the design
-(run 121, "rules that stock blocks break too").
+1.2 grid and on G8. On M6 to M9 and their vias the new grid adds markers of V7.M8.AUX.2 (189
+against 147 on the west clip) and V8.W.1 (70 against 0), and seven V7.W.1 markers.
+
+An earlier version of this record said that every via under a wide M8 or M9 strap breaks
+V8.W.1 and that the sign-off counts it as a rule that stock blocks break. Both were wrong. The
+deck's V8.W.1 marks any V8 edge that is neither 40 nm nor 120 nm long, and the sign-off's list
+of rules that stock blocks break holds V7.M8.AUX.2 (the platform's via arrays under wide
+straps) but not V8.W.1, so a window of its sample that held one would fail. A count of every
+cut in the final GDS of release 1.4 (``scripts/via_cuts.py``, flattened top cell) reads::
+
+  V6: 208958 cuts: 208958 of 32 x 32 nm
+  V7: 1096991 cuts: 1096991 of 32 x 32 nm
+  V8: 3075300 cuts: 3075300 of 40 x 40 nm
+
+Every V8 cut is 40 x 40 nm and every V7 cut 32 x 32 nm, so the V8.W.1 and V7.W.1 markers of
+the clips come from cuts that the clip's edge cut short, not from the layout. The supply grid
+of release 1.4 is that of release 1.3. The V7.M8.AUX.2 markers are the platform's own, and the
+sign-off does not judge them.
 
 The whole top on the new grid
 -----------------------------
