@@ -68,9 +68,9 @@ for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
     dict set port_registers [get_full_name $cell] 1
   }
   # A register can be delayed when the paths that it launches keep 40 ps of setup and its data
-  # inputs 20 ps of hold. The scan input is left out, because the shift mode's hold repair below
-  # pads it after the delay.
-  proc delayable_clock_pin {register} {
+  # inputs the given hold slack. The scan input is left out, because the shift mode's hold repair
+  # below pads it after the delay.
+  proc delayable_clock_pin {register {least_hold 20}} {
     set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock"]
     set launch [worst_pin_slack [get_pins -of_objects $register -filter "direction == output"] slack_max]
     set data {}
@@ -80,7 +80,7 @@ for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
       }
     }
     set hold [worst_pin_slack $data slack_min]
-    if {[llength $clock_pin] != 1 || $launch eq "" || $launch < 40 || ($hold ne "" && $hold < 20)} {
+    if {[llength $clock_pin] != 1 || $launch eq "" || $launch < 40 || ($hold ne "" && $hold < $least_hold)} {
       return ""
     }
     return $clock_pin
@@ -115,8 +115,11 @@ for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
   # PORT REGISTERS AHEAD OF THE MEAN
   # Port budgets count from the tree's mean arrival, and the sign-off holds every port register to
   # 5% of the period about it. A port register that the tree reaches over 25 ps ahead of the mean
-  # at the slow corner takes its clock through a buffer of its own leaf as well, on the same terms.
-  # Arrivals and the mean are those of the port budgets, midway between early and late.
+  # at the slow corner takes its clock through a buffer of its own leaf as well, if the paths that
+  # it launches keep 40 ps of setup. Its data inputs are padded afterwards by the hold repair: the
+  # input port's paths are padded only to the hold margin, and with 20 ps asked of them the source
+  # port's registers stayed up to 36 ps ahead of the mean (run 138). Arrivals and the mean are
+  # those of the port budgets, midway between early and late.
   set slow_arrivals [register_clock_arrivals clk_core slow]
   set slow_mean [expr {[tcl::mathop::+ {*}[dict values $slow_arrivals]] / [dict size $slow_arrivals]}]
   set early_ports 0
@@ -125,7 +128,7 @@ for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
     if {![dict exists $port_registers $name] || $arrival > $slow_mean - 25} {
       continue
     }
-    set clock_pin [delayable_clock_pin [get_cells $name]]
+    set clock_pin [delayable_clock_pin [get_cells $name] -inf]
     if {$clock_pin ne ""} {
       dict set late_registers [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1
       incr early_ports
@@ -175,9 +178,13 @@ for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
 
   # FUNCTIONAL MODE
   # Hold is repaired on the extracted wires too, and only at the ends under the margin, which
-  # covers the sign-off's reading of the worst ends below this timer's.
+  # covers the sign-off's reading of the worst ends below this timer's. The input ports' budgets
+  # count from a reference register that each timer picks for itself, and at the fast corner the
+  # sign-off's lay 6.4 ps further ahead of the source port's delayed registers than this timer's
+  # (src_data[2], run 139: +0.2 ps against +7.2 ps). Those paths are repaired 7 ps further.
   read_constraints
   set_propagated_clock [all_clocks]
+  set_input_delay {*}[at_mean_arrival clk_core] -min -7 [get_ports {src_valid src_data* res_ready evd_valid evd_data*}]
   puts "eco: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
   if {[sta::worst_slack -min] < $hold_margin} {
     unset_dont_use [get_lib_cells */HB*xp67*]
