@@ -149,6 +149,10 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 136    grid_filter  flat timing (own)    +9.2      0          +3.5    .         .       .           `top_area.rst`_
 137    grid_filter  final (1.3 again)    +1.4      0          +6.4    .         .       8,022       `top_area.rst`_
 138    grid_filter  sign-off (whole)     +9.7      .          +3.8    0         0       7,270       `top_area.rst`_
+139    grid_filter  sign-off (partial)   +9.7      .          +0.2    .         .       7,369       `top_area.rst`_
+140    grid_filter  final                +4.4      0          +6.2    .         0       7,369       `top_area.rst`_
+141    grid_filter  sign-off (partial)   +4.8      .          +3.8    .         .       .           `top_area.rst`_
+142    grid_filter  flat timing (own)    +4.5      0          +3.8    .         .       .           `top_area.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan

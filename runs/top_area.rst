@@ -5,7 +5,7 @@ The specification counts utilization as standard-cell area, taps, spares, clock 
 buffers included, over the placeable area (architecture, Floorplan), and sets 64% for the top.
 Up to release 1.3 the floorplan check measured the placed database alone, where the top read
 58.0%. On the final database of release 1.3 it reads 67.0% (8,022 um2 of 11,976 um2), so the
-target was missed and no check showed it. Runs 130 to 138 in the run table found where the area
+target was missed and no check showed it. Runs 130 to 142 in the run table found where the area
 went, changed the repairs that spent it, and measured the result.
 
 The check
@@ -90,9 +90,12 @@ top's clock, route and ECO stages:
   uncertainty on every path for flat timing, which reads the functional mode alone. The paths
   between pclk and clk_core, which the shift mode times for hold from two trees with no common
   path, take 7 ps more uncertainty in the ECO (see run 132).
+* The ECO delays a port register that the tree reaches over 25 ps ahead of the mean whatever
+  the hold of its data inputs, and repairs the input ports' hold paths 7 ps further (runs 138
+  to 140).
 * The ECO keeps the round whose setup slack and hold slack over its margin are best at worst,
   and measures the registers' clock arrivals with the flow's own ``register_clock_arrivals``.
-  On run 134's final database it gives the same 11,174 registers and mean arrival (507.684 ps at
+  On run 134's final database it gave the same 11,174 registers and mean arrival (507.684 ps at
   the slow corner) as the sign-off helper's ``mean_clock_arrival``.
 
 Runs
@@ -111,8 +114,26 @@ Runs
 * Run 134 put the 7 ps on the crossings alone, as an inter-clock uncertainty, and kept 2 ps
   elsewhere. The sign-off's slack check (run 135, partial) passed: setup +9.7 ps, hold +3.8 ps.
   Flat timing (run 136) read +9.2 ps setup and +3.5 ps hold.
+* The whole sign-off run of run 134 (run 138) passed every check but ``record``, whose cell area
+  (7,269.6 um2 without taps) lies 8% below release 1.3's recorded 7,920.6 um2. Its port skew,
+  though, had risen from 20.0 to 36.0 ps of the 41.7 ps allowed, at ``u_source_port.port_data[99]``
+  (486.7 ps against a mean of 522.6 ps at SS). The ECO delays a port register that the tree
+  reaches early only if its data inputs keep 20 ps of hold, and the source port's input paths,
+  no longer padded beyond their margin, kept less. A release run of run 134's commit was
+  started and stopped after its partition's sign-off, which passed; its layouts had the
+  checksums of the working build.
+* Run 139 delayed early port registers whatever the hold of their data inputs, and left those
+  to the hold repair: 76 port registers in place of 42. Port skew fell to 18.7 ps, but the
+  sign-off read hold at +0.2 ps on ``src_data[2]`` into ``port_data[2]``, where the layout tool
+  read +7.2 ps. An input port's budget counts from a reference register that each timer picks
+  for itself: the sign-off's (``stage_record[105]``, 303.0 ps at FF) lay 6.4 ps further ahead of
+  the delayed register than the layout tool's.
+* Run 140 repairs the input ports' hold paths 7 ps further in the ECO, with their minimum input
+  delays lowered for the repair alone. The sign-off's slack and clocks checks (run 141, partial)
+  passed at +4.8 ps setup, +3.8 ps hold and 18.7 ps of port skew. Flat timing (run 142) read
+  +4.5 ps setup and +3.8 ps hold.
 
-Run 134's steps, by the same causes:
+Run 140's steps, by the same causes:
 
 =========================================  ======  ======================================
 cause                                      um2     step
@@ -127,40 +148,43 @@ setup repair on global routes              +41.0   route: setup (no buffer, 3,90
 functional hold in the setup repair        -2.0    route: setup
 functional hold after the setup repair     0.0     route: hold after setup
 port buffers                               +2.2    route: ports
-skew buffers                               +3.2    ECO, rounds 1 and 2
-shift hold                                 +12.9   ECO, round 1
-functional hold in the ECO                 +6.9    ECO, rounds 1 and 2
-setup and port buffers in the ECO          +0.3    ECO, rounds 1 and 2
-final                                      7370.6
+skew buffers                               +2.9    ECO, rounds 1 and 2
+shift hold                                 +12.1   ECO, round 1
+functional hold in the ECO                 +5.6    ECO, rounds 1 and 2
+setup and port buffers in the ECO          +1.3    ECO, rounds 1 and 2
+final                                      7369.2
 =========================================  ======  ======================================
 
 ===============================  =================  =================
-figure                           release 1.3 (130)  release 1.4 (134)
+figure                           release 1.3 (130)  release 1.4 (140)
 ===============================  =================  =================
 utilization, placed              58.0%              58.0%
 utilization, final               67.0%              61.5%
-hold buffers and delay cells     4,550 (348.1 um2)  1,457 (112.7 um2)
-repair buffers                   9,262 (899.6 um2)  4,939 (506.8 um2)
-skew buffers                     128               27
+hold buffers and delay cells     4,550 (348.1 um2)  1,441 (111.3 um2)
+repair buffers                   9,262 (899.6 um2)  4,939 (506.7 um2)
+skew buffers                     128               25
 ECO rounds                       3                 2
-setup, extracted (layout tool)   +1.4 ps            +5.1 ps
+setup, extracted (layout tool)   +1.4 ps            +4.4 ps
 hold, extracted (layout tool)    +6.4 ps            +6.2 ps
-setup, sign-off                  +6.1 ps (127)      +9.7 ps (135)
-hold, sign-off                   +1.8 ps (127)      +3.8 ps (135)
-flat timing, setup / hold        +5.4 / +1.6 ps     +9.2 / +3.5 ps
+setup, sign-off                  +6.1 ps (127)      +4.8 ps (141)
+hold, sign-off                   +1.8 ps (127)      +3.8 ps (141)
+port skew, sign-off              20.0 ps (127)      18.7 ps (141)
+flat timing, setup / hold        +5.4 / +1.6 ps     +4.5 / +3.8 ps
 ===============================  =================  =================
 
 The top's hold margin in the sign-off rose from +1.8 to +3.8 ps, and in flat timing from +1.6
-to +3.5 ps.
+to +3.8 ps. Setup in the sign-off fell from +6.1 to +4.8 ps, through the port registers that
+are now delayed.
 
 Weaknesses and what was not done
 --------------------------------
 
 * Crosstalk is timed by nothing in this project, and the top's global-route repair no longer
   buffers against it. The cures of release 1.3 were a side effect of the tool, not a check.
-* The hold margins of the ECO (6 ps functional, 2 ps shift, 9 ps on the clock crossings) rest on
-  the differences between the layout tool's and the sign-off's readings seen in runs 127, 132
-  and 135. A layout whose worst ends lie elsewhere may differ by more.
+* The hold margins of the ECO (6 ps functional, 13 ps on input ports, 2 ps shift, 9 ps on the
+  clock crossings) rest on the differences between the layout tool's and the sign-off's readings
+  seen in runs 127, 132, 135 and 139. A layout whose worst ends lie elsewhere may differ by
+  more. The input ports' difference comes from the reference register that each timer picks.
 * The clock tree (172 um2), the placed area and the partition were not changed. Area recovery
   by sizing down cells off the critical paths, a new scan order and lock-up latches were not
   tried, since the target was met without them.
