@@ -20,9 +20,11 @@ faces the spine.
 .. image:: images/grid_tile.png
    :width: 480
 
-Both pictures are drawn from the final GDS of each level at commit 0c14242
-by ``make readme-picture`` and ``make partition-picture``, with standard
-cells in green, SRAMs in blue and the routing left out.
+Both pictures are drawn from the final GDS of each level of release 1.4
+(commit 67a1860) by ``make readme-picture`` and ``make partition-picture``,
+with standard cells in green, SRAMs in blue and the routing left out. The
+partition's picture is the same, pixel for pixel, as the one drawn at commit
+0c14242.
 
 The figures below come from the layouts that the committed flow builds at
 commit 0c14242: the partition of run 19 and the top of run 31 (record

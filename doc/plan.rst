@@ -490,6 +490,11 @@ channel, north margin (um)        .                                     9.70, 10
 
 .. End of the sizes table.
 
+The utilization above is that of runs 19 and 31. From release 1.4 the floorplan check measures
+it on the placed and the final database, with taps, spares, clock and repair cells and without
+fillers: 60.1% and 62.3% in the partition, 58.0% and 61.5% in the top (run 143, record
+top_area).
+
 Partition
 ~~~~~~~~~
 
