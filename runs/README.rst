@@ -153,6 +153,13 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 140    grid_filter  final                +4.4      0          +6.2    .         0       7,369       `top_area.rst`_
 141    grid_filter  sign-off (partial)   +4.8      .          +3.8    .         .       .           `top_area.rst`_
 142    grid_filter  flat timing (own)    +4.5      0          +3.8    .         .       .           `top_area.rst`_
+143    both         final (A0, B0)       +4.4      0          +6.2    .         0       .           `signoff_1_4.rst`_
+144    grid_tile    sign-off (whole)     +20.2     0          +13.3   0         0       15,866      `signoff_1_4.rst`_
+145    grid_filter  sign-off (whole)     +4.8      .          +3.8    0         0       7,268       `signoff_1_4.rst`_
+146    grid_tile    sign-off (B0)        +20.2     0          +13.3   0         0       15,866      `signoff_1_4.rst`_
+147    grid_filter  sign-off (B0)        -139.8    .          +3.8    0         0       7,268       `signoff_1_4.rst`_
+148    both         CI (fresh clone)     .         .          .       .         .       .           `signoff_1_4.rst`_
+149    both         views                .         .          .       .         .       .           `signoff_1_4.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -219,3 +226,4 @@ flow figures, equal to run 123's.
 .. _top_grid.rst: top_grid.rst
 .. _signoff_1_3.rst: signoff_1_3.rst
 .. _top_area.rst: top_area.rst
+.. _signoff_1_4.rst: signoff_1_4.rst

@@ -4,37 +4,37 @@ grid_filter,bench_converge_one_cycles,2112
 grid_filter,bench_fabric_held_beats,0
 grid_filter,bench_skewed_cycles,2240
 grid_filter,bench_supertile_cycles,1600
-grid_filter,cell_area_um2,7920.57
+grid_filter,cell_area_um2,7268.23
 grid_filter,core_area_um2,181262
 grid_filter,die_area_um2,183218
 grid_filter,excepted_endpoints,344
 grid_filter,exceptions,10
-grid_filter,hold_slack_ns,0.00177
+grid_filter,hold_slack_ns,0.003821
 grid_filter,max_delays_ns,0.8333
 grid_filter,period_ns,0.8333
-grid_filter,power_mw,560.718
-grid_filter,setup_slack_ns,0.006058
+grid_filter,power_mw,559.51
+grid_filter,setup_slack_ns,0.004818
 grid_filter,synth_cells,30232
 grid_filter,timed_endpoints,48030
-grid_filter,wire_length_um,556140
+grid_filter,wire_length_um,548794
 grid_filter_b0,bench_candidates_per_cell,5.06
 grid_filter_b0,bench_converge_one_cycles,2112
 grid_filter_b0,bench_fabric_held_beats,0
 grid_filter_b0,bench_skewed_cycles,2240
 grid_filter_b0,bench_supertile_cycles,1600
-grid_filter_b0,cell_area_um2,7920.57
+grid_filter_b0,cell_area_um2,7268.23
 grid_filter_b0,core_area_um2,181262
 grid_filter_b0,die_area_um2,183218
 grid_filter_b0,excepted_endpoints,344
 grid_filter_b0,exceptions,10
-grid_filter_b0,hold_slack_ns,0.002949
+grid_filter_b0,hold_slack_ns,0.003831
 grid_filter_b0,max_delays_ns,0.8333
 grid_filter_b0,period_ns,0.8333
-grid_filter_b0,power_mw,560.789
-grid_filter_b0,setup_slack_ns,0.005989
+grid_filter_b0,power_mw,559.581
+grid_filter_b0,setup_slack_ns,-0.139849
 grid_filter_b0,synth_cells,30461
 grid_filter_b0,timed_endpoints,48030
-grid_filter_b0,wire_length_um,557282
+grid_filter_b0,wire_length_um,549935
 grid_tile,bench_candidates_per_cell,5.06
 grid_tile,bench_converge_one_cycles,2112
 grid_tile,bench_fabric_held_beats,0
