@@ -12,9 +12,13 @@ unset_dont_use [concat $::env(SPARE_CELLS) BUFx2_ASAP7_75t_R]
 set_port_buffer -none
 
 # PATCH
-# The period sets the depth of the mapped logic, which the layout then stretches by the detours
-# to the spares.
+# The constraints give each leaf its A0 arrival and each target its register's required time.
+# The period is left free (patch_period in the constraints) and aimed at half of what a fast build
+# reaches, so gatesyn builds for speed alone against those arrivals: the latest paths get the
+# fewest levels, which the layout then stretches by the detours to the spares, which it can't see.
 read_rtl -top eco_patch $::env(PATCH)
-synthesize -period $::env(PATCH_PERIOD)
+set_free_period -variable patch_period 0.5
+read_sdc $::env(PATCH_SDC)
+synthesize
 report_cell_usage > $::env(MAPPED).cells.rpt
 write_netlist $::env(MAPPED)
