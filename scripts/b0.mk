@@ -15,9 +15,6 @@ A0_FINAL ?= final.stamp
 # Logic spares that a patch may take. Select inverters stay with their AO22, and the spare
 # flops are not needed, since neither change adds a register.
 B0_SPARE_CELLS := INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R
-# The patch is mapped for speed. Its depth, not its cell count, decides the replace enable's
-# margin, and the lane clusters hold twice the cells that an 8-bit compare takes.
-B0_PATCH_PERIOD := 150
 
 # The top's B0 reads the B0 partition's views and layout.
 B0_BLOCK_VIEWS_grid_filter = $(B0_DIR)/grid_tile
@@ -34,20 +31,36 @@ $(foreach level,$(B0_LEVELS),$(B0_DIR)/$(level)/synth.stamp): $(B0_DIR)/%/synth.
 
 # PATCH
 # The changed registers are found by comparing the A0 routed netlist with the B0 one register by
-# register. Their B0 cones are cut where a net equals one that A0 has, mapped onto spare masters
-# and written as a plan for the layout session.
+# register. Their B0 cones are cut where a net equals one that A0 has. A first pass lists every A0
+# net that could stand for each leaf; the A0 routed database, timed at the slow corner, gives their
+# arrivals and the changed registers' required times; the second pass reads for each leaf the net
+# that comes first and writes the mapping's constraints from those times. The cones are then mapped
+# onto spare masters and written as a plan for the layout session.
 B0_CONES = python3 flow/common/eco_cones.py
 b0_liberty = $(foreach file,$(CHECK_LIBERTY) $(B0_BLOCK_LIBERTY_$(1)),--liberty $(file))
-b0_patch = mkdir -p $(B0_DIR)/$(1)/eco && rm -f $(B0_DIR)/$(1)/eco/patch* $(B0_DIR)/$(1)/eco/cones.* $(B0_DIR)/$(1)/eco/plan.tcl && \
-  $(B0_CONES) patch --top $(1) --old $(BUILD)/$(1)/final.v --new $(B0_DIR)/$(1)/synth.v $(call b0_liberty,$(1)) \
-    --inserted "scan_out*" --verilog $(B0_DIR)/$(1)/eco/patch.v --ports $(B0_DIR)/$(1)/eco/patch.ports \
-    --report $(B0_DIR)/$(1)/eco/cones.rpt > $(B0_DIR)/$(1)/eco/cones.log 2>&1 && \
-  $(call map_patch,$(B0_DIR)/$(1)/eco/patch.v,$(B0_DIR)/$(1)/eco/patch_mapped.v,$(B0_SPARE_CELLS),$(B0_PATCH_PERIOD)) && \
+B0_A0_VIEWS_grid_filter = $(BUILD)/grid_tile
+B0_A0_LIBERTY_grid_filter = $(BUILD)/grid_tile/grid_tile_slow.lib
+b0_cones = $(B0_CONES) patch --top $(1) --old $(BUILD)/$(1)/final.v --new $(B0_DIR)/$(1)/synth.v $(call b0_liberty,$(1)) \
+    --inserted "scan_out*"
+b0_arrivals = DESIGN=$(1) BUILD_DIR=$(B0_DIR)/$(1) THREADS=$(THREADS) $(if $(B0_A0_VIEWS_$(1)),BLOCK_VIEWS=$(B0_A0_VIEWS_$(1))) \
+  CORNER=slow STAGE_DB=$(BUILD)/$(1)/final.odb STAGE_SPEF=$(BUILD)/$(1)/final.spef \
+  CANDIDATES=$(B0_DIR)/$(1)/eco/candidates.txt ARRIVALS=$(B0_DIR)/$(1)/eco/arrivals.txt \
+  $(call lay_out,$(B0_BUILD)/$(1),flow/common/eco_arrivals.tcl,arrivals)
+b0_patch = mkdir -p $(B0_DIR)/$(1)/eco && rm -f $(B0_DIR)/$(1)/eco/patch* $(B0_DIR)/$(1)/eco/cones.* $(B0_DIR)/$(1)/eco/first.* \
+    $(B0_DIR)/$(1)/eco/candidates.txt $(B0_DIR)/$(1)/eco/arrivals.txt $(B0_DIR)/$(1)/eco/plan.tcl && \
+  $(call b0_cones,$(1)) --candidates $(B0_DIR)/$(1)/eco/candidates.txt --verilog $(B0_DIR)/$(1)/eco/first.v \
+    --ports $(B0_DIR)/$(1)/eco/first.ports --report $(B0_DIR)/$(1)/eco/first.rpt > $(B0_DIR)/$(1)/eco/cones.log 2>&1 && \
+  $(call b0_arrivals,$(1)) && \
+  $(call b0_cones,$(1)) --arrivals $(B0_DIR)/$(1)/eco/arrivals.txt --sdc $(B0_DIR)/$(1)/eco/patch.sdc \
+    --verilog $(B0_DIR)/$(1)/eco/patch.v --ports $(B0_DIR)/$(1)/eco/patch.ports --report $(B0_DIR)/$(1)/eco/cones.rpt >> $(B0_DIR)/$(1)/eco/cones.log 2>&1 && \
+  $(call map_patch,$(B0_DIR)/$(1)/eco/patch.v,$(B0_DIR)/$(1)/eco/patch_mapped.v,$(B0_SPARE_CELLS),$(B0_DIR)/$(1)/eco/patch.sdc) && \
   $(B0_CONES) plan --mapped $(B0_DIR)/$(1)/eco/patch_mapped.v --ports $(B0_DIR)/$(1)/eco/patch.ports \
     $(call b0_liberty,$(1)) $(foreach cell,$(B0_SPARE_CELLS),--spare $(cell)) --output $(B0_DIR)/$(1)/eco/plan.tcl >> $(B0_DIR)/$(1)/eco/cones.log 2>&1
 
 $(foreach level,$(B0_LEVELS),$(B0_DIR)/$(level)/patch.stamp): $(B0_DIR)/%/patch.stamp: $(BUILD)/%/$(A0_FINAL) $(B0_DIR)/%/synth.stamp FORCE
-	$(call stage,$@,$(BUILD)/$*/final.v $(B0_DIR)/$*/synth.v flow/common/eco_cones.py tools/eco_map.tcl flow/common/libraries.tcl $(B0_BLOCK_LIBERTY_$*),$(call b0_patch,$*))
+	$(call stage,$@,$(BUILD)/$*/final.v $(BUILD)/$*/final.odb $(BUILD)/$*/final.spef $(B0_DIR)/$*/synth.v flow/common/eco_cones.py \
+	  flow/common/eco_arrivals.tcl $(FLOW_common) flow/$*/setup.tcl flow/$*/b0.tcl constraints/$*.func.sdc tools/eco_map.tcl \
+	  flow/common/libraries.tcl $(B0_BLOCK_LIBERTY_$*) $(B0_A0_LIBERTY_$*),$(call b0_patch,$*))
 
 # LAYOUT ECO
 # At the top the router moved the wires of some hundred other nets to clear the markers round

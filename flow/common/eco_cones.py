@@ -484,8 +484,21 @@ def sanitize(text):
     return re.sub(r"[^A-Za-z0-9_]", "_", text)
 
 
-# Of several A0 nets with one function, the patch reads the one with the strongest driver, since
-# a spare cell may lie tens of microns from it.
+# Of several A0 nets with one function, the patch reads the one whose value comes first at the
+# slow corner once a spare's load is counted, among those whose other loads keep their slack; the
+# arrivals come from the A0 routed database. Without arrivals it reads the one with the strongest
+# driver, since a spare cell may lie tens of microns from it. A net that is the complement of the
+# wanted one serves as well, since the mapping absorbs the inverter.
+# SPARE_LOAD_PS: the delay that a spare's pin and its wire add to a driver of strength 1 at the
+# slow corner; a stronger driver adds that share of it. At the top's B0 a spare some 20 um away
+# took the QN of g_fifo[1].u_fifo.count[7] (SDFHx1) from 93 to 156 ps.
+# SLACK_MARGIN_PS: a net is read only where its driver's setup slack covers that added delay and
+# this margin, unless no net with the function does, since the other loads slow down too.
+SPARE_LOAD_PS = 60.0
+SLACK_MARGIN_PS = 20.0
+CANDIDATE_TRIES = 8
+
+
 def drive_strength(design, source):
     if source[0] == "port":
         return 0.0
@@ -495,22 +508,36 @@ def drive_strength(design, source):
     return strength * (1.2 if master.endswith("_L") else 1.0)
 
 
-def find_patch(old, new, points):
-    """The gates of the new design between the changed points and nets that the old design has."""
-    index = {}
+def leaf_rank(design, net, source, arrivals):
+    drive = drive_strength(design, source)
+    loads = len(design.loads.get(net, []))
+    if arrivals is None:
+        return (0, 0, 0.0, -drive, loads, net)
+    timing = arrivals.get(net)
+    if timing is None:
+        return (1, 1, 0.0, -drive, loads, net)
+    arrival, slack = timing
+    added = SPARE_LOAD_PS / max(drive, 1.0)
+    return (0, int(slack < added + SLACK_MARGIN_PS), arrival + added, -drive, loads, net)
+
+
+def find_patch(old, new, points, arrivals=None):
+    """The gates of the new design between the changed points and nets that the old design has,
+    and for each leaf the A0 nets that carry its function."""
+    groups = defaultdict(list)
     for net, source in old.driver.items():
         if source[0] != "port" and old.kind(source[0]) == "gate":
             continue
         value = old.signature(net)
         if value in (0, MASK):
             continue
-        rank = (-drive_strength(old, source), len(old.loads.get(net, [])), net)
-        for key, inverted in ((value, False), (~value & MASK, True)):
-            if key not in index or rank < index[key][0]:
-                index[key] = (rank, net, inverted)
+        rank = leaf_rank(old, net, source, arrivals)
+        groups[value].append((rank, net, False))
+        groups[~value & MASK].append((rank, net, True))
 
     gates = {}
     leaves = {}
+    candidates = {}
     estimated = 0
     pending = [net for net in points.values()]
     while pending:
@@ -521,19 +548,93 @@ def find_patch(old, new, points):
         if value in (0, MASK):
             leaves[net] = ("constant", value == MASK)
             continue
-        if value in index and net not in points.values():
-            _, old_net, inverted = index[value]
-            equal, exact = new.same(net, old, old_net, inverted)
-            if equal:
-                leaves[net] = ("net", old_net, inverted)
-                estimated += not exact
+        if value in groups and net not in points.values():
+            found = False
+            for _, old_net, inverted in sorted(groups[value])[:CANDIDATE_TRIES]:
+                equal, exact = new.same(net, old, old_net, inverted)
+                if equal:
+                    leaves[net] = ("net", old_net, inverted)
+                    candidates[net] = [other for _, other, _ in groups[value]]
+                    estimated += not exact
+                    found = True
+                    break
+            if found:
                 continue
         source = new.driver.get(net)
         if source is None or source[0] == "port" or new.kind(source[0]) != "logic":
             raise ValueError(f"net {net} of the new design has no counterpart in the old one")
         gates[net] = source
         pending.extend(new.inputs[source[0]].values())
-    return gates, leaves, estimated
+    return gates, leaves, estimated, candidates
+
+
+def read_arrivals(path):
+    """Arrival and slack of A0 nets, and required times of the changed register pins, in ps."""
+    nets = {}
+    required = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            fields = line.split()
+            if not fields or fields[0] == "#":
+                continue
+            try:
+                if fields[0] == "net" and len(fields) == 4:
+                    nets[fields[1]] = (float(fields[2]), float(fields[3]))
+                    continue
+                if fields[0] == "untimed" and len(fields) == 2:
+                    continue
+                if fields[0] == "target" and len(fields) == 4:
+                    required[(fields[1], fields[2])] = float(fields[3])
+                    continue
+            except ValueError:
+                pass
+            raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
+    return nets, required
+
+
+def write_candidates(points, leaves, candidates, path):
+    """The A0 nets whose arrivals the leaf choice needs, and the changed register pins."""
+    nets = sorted({net for group in candidates.values() for net in group})
+    with open(path, "w") as output:
+        output.write("# generated by flow/common/eco_cones.py patch --candidates\n")
+        for net in nets:
+            output.write(f"net\t{net}\n")
+        for instance, pin in sorted(points):
+            output.write(f"target\t{instance}\t{pin}\n")
+    return len(nets)
+
+
+def write_patch_sdc(points, leaves, arrivals, required, ports, path):
+    """Constraints for the mapping: each leaf arrives when its A0 net does, and each target is
+    required when its register's data pin is. The period is left to the mapping (patch_period),
+    which makes it the least that it reaches, so the latest path gets the fewest levels."""
+    inputs = {}
+    with open(ports) as source:
+        for line in source:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "leaf":
+                inputs[fields[1]] = fields[2]
+    times = {}
+    for port, net in inputs.items():
+        if net not in arrivals:
+            raise ValueError(f"no arrival for leaf net {net}")
+        times[port] = arrivals[net][0]
+    outputs = {}
+    for number, point in enumerate(sorted(points)):
+        if point not in required:
+            raise ValueError(f"no required time for {point[0]}/{point[1]}")
+        outputs[f"target{number}"] = required[point]
+    base = min(times.values())
+    period = max(outputs.values()) - base
+    lines = ["# generated by flow/common/eco_cones.py patch --sdc: times in ps from the A0 routed database",
+             f"if {{![info exists patch_period]}} {{ set patch_period {period:.1f} }}",
+             "create_clock -name patch -period $patch_period"]
+    for port, time in times.items():
+        lines.append(f"set_input_delay -clock patch {time - base:.1f} [get_ports {port}]")
+    for port, time in outputs.items():
+        lines.append(f"set_output_delay -clock patch {period - (time - base):.1f} [get_ports {port}]")
+    with open(path, "w") as output:
+        output.write("\n".join(lines) + "\n")
 
 
 def write_patch(new, points, gates, leaves, verilog, ports):
@@ -608,11 +709,22 @@ def patch_command(arguments):
             raise SystemExit(f"eco_cones: output port {point[1]} changes; the patch handles register and macro pins only")
         report.append(f"changed: {point[0]}/{point[1]}")
     report.append(f"points equal by simulation alone, with over {EXACT_LEAVES} leaves: {inexact}")
-    gates, leaves, estimated = find_patch(old, new, changed)
+    arrivals, required = read_arrivals(arguments.arrivals) if arguments.arrivals else (None, {})
+    gates, leaves, estimated, candidates = find_patch(old, new, changed, arrivals)
     inverted = sum(1 for kind, *rest in leaves.values() if kind == "net" and rest[1])
     report.append(f"patch: {len(gates)} gates of the B0 netlist, {len(leaves)} leaves in A0 ({inverted} inverted, "
                   f"{estimated} matched by simulation alone)")
+    if arguments.candidates:
+        count = write_candidates(changed, leaves, candidates, arguments.candidates)
+        report.append(f"candidate A0 nets for the leaves: {count}")
+    if arrivals is not None:
+        late = [(arrivals[rest[0]][0], rest[0]) for kind, *rest in leaves.values() if kind == "net" and rest[0] in arrivals]
+        report.append(f"leaves chosen by arrival; latest {max(late)[1]} at {max(late)[0]:.1f} ps" if late else "leaves chosen by arrival")
     write_patch(new, changed, gates, leaves, arguments.verilog, arguments.ports)
+    if arguments.sdc:
+        if arrivals is None:
+            raise ValueError("--sdc needs --arrivals")
+        write_patch_sdc(changed, leaves, arrivals, required, arguments.ports, arguments.sdc)
     with open(arguments.report, "w") as output:
         output.write("\n".join(report) + "\n")
     print("\n".join(report))
@@ -706,6 +818,9 @@ def main():
     patch.add_argument("--verilog", required=True)
     patch.add_argument("--ports", required=True)
     patch.add_argument("--report", required=True)
+    patch.add_argument("--candidates", help="write the A0 nets that could stand for each leaf")
+    patch.add_argument("--arrivals", help="A0 arrivals and slacks of those nets, and the targets' required times")
+    patch.add_argument("--sdc", help="write the mapping's constraints from the arrivals")
     plan = commands.add_parser("plan")
     plan.add_argument("--mapped", required=True)
     plan.add_argument("--liberty", action="append", required=True)
