@@ -302,7 +302,8 @@ Review of release 1.3 and the speed grade's plan
 ------------------------------------------------
 
 The rows S1, S4 and S5 bear on a speed grade at 750 ps, which is a later job. Release 1.4
-takes up S2 and S3, which hold for the 1.2 GHz design too.
+takes up S2 and S3, which hold for the 1.2 GHz design too. Row S6 was found by the first
+release 1.4 run.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +352,16 @@ takes up S2 and S3, which hold for the 1.2 GHz design too.
      - The grid is settled by the grid trial before the speed grade's first
        whole layout, with extra metal over the partitions.
      - open, for the speed grade
+   * - S6
+     - The B0 patch read each leaf from the A0 net with the strongest driver
+       and was mapped with every input arriving alike. On the release 1.4 A0
+       top the strongest copy of the core reset came 265 ps after the
+       register's own output, the mapping put it at the first of four spare
+       levels, and the top's B0 missed setup by 139.8 ps (run 147).
+     - high
+     - Each leaf reads the A0 net that comes first at SS once a spare's load
+       is counted, among those whose driver keeps the slack for it, and the
+       mapping reads the leaves' A0 arrivals and the registers' required
+       times as constraints (record b0, runs 150 to 156).
+     - the sign-off's slack check of the B0 configurations (runs 155 and
+       156, and the release run)

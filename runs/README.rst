@@ -160,6 +160,13 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 147    grid_filter  sign-off (B0)        -139.8    .          +3.8    0         0       7,268       `signoff_1_4.rst`_
 148    both         CI (fresh clone)     .         .          .       .         .       .           `signoff_1_4.rst`_
 149    both         views                .         .          .       .         .       .           `signoff_1_4.rst`_
+150    grid_tile    B0 patch             +247.6    .          +50.4   .         0       .           `b0.rst`_
+151    grid_filter  B0 patch             +199.4    .          +52.0   .         0       .           `b0.rst`_
+152    both         B0 patch             +192.5    .          +52.0   .         .       .           `b0.rst`_
+153    grid_filter  sign-off (B0 slack)  -4.1      .          +3.8    .         .       .           `b0.rst`_
+154    both         B0 patch             +192.9    .          +52.6   .         0       .           `b0.rst`_
+155    grid_filter  sign-off (B0 slack)  +7.0      .          +3.8    .         .       .           `b0.rst`_
+156    grid_tile    sign-off (B0, part)  +20.1     .          +13.3   .         0       .           `b0.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -205,7 +212,10 @@ the committed bench and passes. Run 115 failed its drop check on the feed points
 grid and its levels check on run 114. Run 124 is ``make ci`` from a fresh clone of commit 0aaf7db
 with an empty HOME: 17 passed, 0 failed, 0 pending in 10.5 minutes. Runs 125 to 129 are ``make
 signoff`` at release 1.3, commit 0aaf7db, from a fresh clone; the figures of run 125 are the top's
-flow figures, equal to run 123's.
+flow figures, equal to run 123's. Runs 150 to 156 change the B0 patch's leaf choice and
+mapping after the top's B0 failed at release 1.4 (run 147); in their "B0 patch" rows the slack
+and hold are the changed registers' worst (``make LEVEL-b0-timing``), not the level's, and the
+top's rows read the partition's B0 views of the same run.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst
 .. _tile_signoff_timing.rst: tile_signoff_timing.rst

@@ -1,5 +1,5 @@
-B0 metal-only respin, runs B1 to B14
-====================================
+B0 metal-only respin, runs B1 to B14 and 150 to 156
+===================================================
 
 B0 is made on the A0 routed databases of both levels. The changed registers' cones are found by
 comparing the A0 routed netlist with the synthesized patched RTL, mapped onto the spare masters
@@ -30,6 +30,96 @@ B9     ``signoff run signoff/grid_tile_b0.toml -j 4 --only lock,design,bench,cov
 ``make grid_tile-b0-timing grid_filter-b0-timing base-xor equivalence-b0 spare-map-b0 views-b0``
 ran on B4 and B7. The A0 spare maps ran on the A0 placed and final databases
 (``make spare-map-grid_tile spare-map-grid_filter``, again with ``SPARE_STAGE=final``).
+
+Leaf choice by arrival, runs 150 to 156
+---------------------------------------
+
+At release 1.4 the top's B0 failed the sign-off on one setup path at SS (run 147), from the
+core reset into the patched ready threshold of ``g_fifo[3]``. From that run's report::
+
+  0.5562 ^ u_core_reset.logic_reset$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
+  0.6784 ^ u_core_reset.logic_reset$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+  0.7067 v _32991_/Y (INVx3_ASAP7_75t_L)
+  0.7756 ^ _34748_/Y (INVx2_ASAP7_75t_L)
+  0.8432 ^ rebuffer4432/Y (BUFx3_ASAP7_75t_L)
+  0.9426 ^ rebuffer4426/Y (BUFx10_ASAP7_75t_R)          53 loads, 76.5 fF
+  1.0756 v spare_gap3_nand2_0/Y (NAND2x1_ASAP7_75t_R)
+  1.1946 ^ spare_grid28_nor2_1/Y (NOR2x1_ASAP7_75t_R)
+  1.2748 v spare_gap3_aoi21_0/Y (AOI21x1_ASAP7_75t_R)
+  1.3805 ^ spare_grid41_nand2_2/Y (NAND2x1_ASAP7_75t_R)
+  1.3888 ^ g_fifo[3].u_fifo.below_threshold$_DFF_P_/D   required 1.2489, slack -0.1398
+
+Cause
+~~~~~
+
+* Leaf choice. The patch reads each of its leaves from an A0 net with the same function, and of
+  several such nets it took the one with the strongest driver. In the release 1.4 A0 top the
+  strongest copy of the core reset is ``rebuffer4426`` at the end of four stages, 931 ps at SS;
+  the register's own output is at 666 ps (A0 routed database, extracted wires).
+* Mapping. The patch was mapped at one period of 150 ps with every input alike, so the mapping
+  had no reason to keep the late reset near the register: it entered the first of four levels in
+  the cone of ``g_fifo[3]``, and each spare level then cost 80 to 133 ps on its wire.
+
+Change
+~~~~~~
+
+* ``flow/common/eco_arrivals.tcl`` times the A0 routed database at SS on its extracted wires and
+  writes the latest arrival and the worst setup slack at the driver of every A0 net that could
+  stand for a leaf (120 nets at the top, 62 in the partition), and the required time of each
+  changed register pin.
+* ``flow/common/eco_cones.py`` then reads, for each leaf, the candidate whose arrival plus the
+  delay that a spare's load adds (60 ps at drive strength 1, that share at higher strengths) is
+  least, among those whose driver slack covers that added delay and 20 ps more.
+* The mapping reads those arrivals and required times as constraints, under a free period aimed
+  at half of what a fast build reaches, so that it maps for speed against the real arrivals.
+
+=====  =============================================================  ===========================
+run    what ran (THREADS=8)                                           result at SS (B0 setup)
+=====  =============================================================  ===========================
+150    ``make grid_tile-b0 grid_tile-b0-timing``, free period at the  lanes 247.6 / 281.5 ps
+       fast build's own, 35 ps load, 30 ps slack floor
+151    ``make grid_filter-b0 grid_filter-b0-timing``, the same        worst 199.4 ps (``g_fifo[3]``)
+152    both again, free period aimed at half                          lanes 237.0 / 346.5 ps;
+                                                                      top worst 192.5 ps
+153    ``signoff run signoff/grid_filter_b0.toml --only slack``       FAIL, -4.1 ps on an A0 path
+154    both again, 60 ps load, 20 ps slack margin (the flow now)      lanes 293.9 / 313.2 ps;
+                                                                      top worst 192.9 ps
+155    ``signoff run signoff/grid_filter_b0.toml --only slack``       PASS, setup +7.0 ps, hold
+                                                                      +3.8 ps
+156    ``signoff run signoff/grid_tile_b0.toml --only                 PASS, setup +20.1 ps, hold
+       slack,electrical,frozen,routing``                              +13.3 ps
+=====  =============================================================  ===========================
+
+Run 153 failed on ``g_fifo[1].u_fifo.count[7]`` into
+``u_crossbar.g_output[1].g_queue[0].g_lane.u_queue.head_entry[52]``: the leaf read the register's
+QN (SDFHx1) itself, whose A0 driver slack was 57 ps, above the floor of 30 ps, and the spare's
+wire took that QN from 93 to 156 ps (9.6 fF). The added delay is now counted at 60 ps for drive
+strength 1 and the slack must cover it and 20 ps more; the leaf then reads the INVx2 after that
+register.
+
+Before the layouts, the patch was mapped four ways and each netlist timed alone against the
+arrival constraints (OpenSTA, pins only, 4 fF on each output). The partition's worst target read
+426.5 ps with the period at the fast build's own, 501.0 ps aimed at half, 483.1 ps at high effort
+and 437.3 ps under the old 150 ps period; the top's read 474.9 to 475.1 ps in all four. In layout
+the spares' detours outweigh these differences (runs 150 and 152, lane 0 247.6 and 237.0 ps).
+
+Changed registers after run 154, setup at SS and hold at FF in ps
+(``make grid_tile-b0-timing grid_filter-b0-timing``):
+
+=====================================  ========  ========  =======  =======
+endpoint                               setup A0  setup B0  hold A0  hold B0
+=====================================  ========  ========  =======  =======
+``g_lane[0]...s5_write_candidate``     585.2     293.9     35.5     70.2
+``g_lane[1]...s5_write_candidate``     606.8     313.2     43.0     66.0
+``g_fifo[0]...below_threshold``        503.8     404.5     51.0     52.6
+``g_fifo[1]...below_threshold``        225.7     215.5     54.6     124.4
+``g_fifo[2]...below_threshold``        187.7     354.7     60.3     81.2
+``g_fifo[3]...below_threshold``        176.0     192.9     94.7     117.8
+=====================================  ========  ========  =======  =======
+
+The replace enable keeps 293.9 ps against the specification's 200 ps (275.5 ps before), still
+106.1 ps short of the plan's aim of 400 ps. The B0 patch now uses 30 spares at the top (38 at release
+1.4) and 69 in the partition; 80 and 113 nets are touched.
 
 Shared patch cells (B5)
 -----------------------
