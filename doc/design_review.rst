@@ -364,4 +364,4 @@ release 1.4 run.
        mapping reads the leaves' A0 arrivals and the registers' required
        times as constraints (record b0, runs 150 to 156).
      - the sign-off's slack check of the B0 configurations (runs 155 and
-       156, and the release run)
+       156, and the release 1.4 runs 161 and 162)

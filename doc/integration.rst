@@ -332,9 +332,10 @@ and 52). The top's three timing models warn that exceptions given with
 Sign-off state
 --------------
 
-At release 1.3 (commit 0aaf7db, ``make signoff`` from a fresh clone, runs
-125 to 129) every whole sign-off run ends SIGNOFF PASS: the partition at A0
-(run 126) and B0 (run 128), the top at A0 (run 127) and B0 (run 129).
+At release 1.4 (commit deb1038, ``make signoff`` from a fresh clone, runs
+158 to 162) every whole sign-off run ends SIGNOFF PASS: the partition at A0
+(run 159) and B0 (run 161), the top at A0 (run 160) and B0 (run 162). The
+A0 and B0 DEF and GDS of both levels equal ``release/layouts.sha256``.
 ``signoff/pending`` is removed. What the block still needs from outside:
 
 * The fabric adapter's owner has not accepted the pin order.

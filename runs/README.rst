@@ -167,6 +167,13 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 154    both         B0 patch             +192.9    .          +52.6   .         0       .           `b0.rst`_
 155    grid_filter  sign-off (B0 slack)  +7.0      .          +3.8    .         .       .           `b0.rst`_
 156    grid_tile    sign-off (B0, part)  +20.1     .          +13.3   .         0       .           `b0.rst`_
+157    both         CI (fresh clone)     .         .          .       .         .       .           `signoff_1_4.rst`_
+158    both         final (A0, B0)       +4.4      0          +6.2    .         0       .           `signoff_1_4.rst`_
+159    grid_tile    sign-off (whole)     +20.2     0          +13.3   0         0       15,866      `signoff_1_4.rst`_
+160    grid_filter  sign-off (whole)     +4.8      .          +3.8    0         0       7,268       `signoff_1_4.rst`_
+161    grid_tile    sign-off (B0)        +20.1     0          +13.3   0         0       15,866      `signoff_1_4.rst`_
+162    grid_filter  sign-off (B0)        +7.0      .          +3.8    0         0       7,268       `signoff_1_4.rst`_
+163    both         views                .         .          .       .         .       .           `signoff_1_4.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -215,7 +222,9 @@ signoff`` at release 1.3, commit 0aaf7db, from a fresh clone; the figures of run
 flow figures, equal to run 123's. Runs 150 to 156 change the B0 patch's leaf choice and
 mapping after the top's B0 failed at release 1.4 (run 147); in their "B0 patch" rows the slack
 and hold are the changed registers' worst (``make LEVEL-b0-timing``), not the level's, and the
-top's rows read the partition's B0 views of the same run.
+top's rows read the partition's B0 views of the same run. Runs 157 to 163 are the release 1.4
+run of commit deb1038 from a fresh clone (``make signoff``, CI beside it, ``make views`` after
+it); run 158's figures are the top's flow figures, equal to run 143's.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst
 .. _tile_signoff_timing.rst: tile_signoff_timing.rst

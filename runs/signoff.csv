@@ -27,14 +27,14 @@ grid_filter_b0,core_area_um2,181262
 grid_filter_b0,die_area_um2,183218
 grid_filter_b0,excepted_endpoints,344
 grid_filter_b0,exceptions,10
-grid_filter_b0,hold_slack_ns,0.003831
+grid_filter_b0,hold_slack_ns,0.003832
 grid_filter_b0,max_delays_ns,0.8333
 grid_filter_b0,period_ns,0.8333
 grid_filter_b0,power_mw,559.581
-grid_filter_b0,setup_slack_ns,-0.139849
+grid_filter_b0,setup_slack_ns,0.006961
 grid_filter_b0,synth_cells,30461
 grid_filter_b0,timed_endpoints,48030
-grid_filter_b0,wire_length_um,549935
+grid_filter_b0,wire_length_um,549583
 grid_tile,bench_candidates_per_cell,5.06
 grid_tile,bench_converge_one_cycles,2112
 grid_tile,bench_fabric_held_beats,0
@@ -65,7 +65,7 @@ grid_tile_b0,exceptions,4
 grid_tile_b0,hold_slack_ns,0.013256
 grid_tile_b0,period_ns,0.8333
 grid_tile_b0,power_mw,126.194
-grid_tile_b0,setup_slack_ns,0.020151
+grid_tile_b0,setup_slack_ns,0.020143
 grid_tile_b0,synth_cells,73082
 grid_tile_b0,timed_endpoints,107358
-grid_tile_b0,wire_length_um,746025
+grid_tile_b0,wire_length_um,745982
