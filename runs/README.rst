@@ -174,6 +174,7 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 161    grid_tile    sign-off (B0)        +20.1     0          +13.3   0         0       15,866      `signoff_1_4.rst`_
 162    grid_filter  sign-off (B0)        +7.0      .          +3.8    0         0       7,268       `signoff_1_4.rst`_
 163    both         views                .         .          .       .         .       .           `signoff_1_4.rst`_
+164    both         B0 leaf delays       .         .          .       .         .       .           `b0.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan

@@ -117,6 +117,22 @@ endpoint                               setup A0  setup B0  hold A0  hold B0
 ``g_fifo[3]...below_threshold``        176.0     192.9     94.7     117.8
 =====================================  ========  ========  =======  =======
 
+Added delay at the leaves' drivers (run 164, ``make b0-leaf-delay``): the arrival at each
+leaf's driver in the B0 database against A0, both at SS on extracted wires, beside the allowance
+that the leaf choice counts (60 ps over the drive strength). Of the partition's 36 leaves none
+exceeds it (worst 54.3 ps, an SDFHx1 output). Of the top's 33, three do, by up to 3.9 ps::
+
+  net            driver                     strength  added ps allowed ps
+  _30983_        INVx1_ASAP7_75t_R               1.0      60.3       60.0
+  _11059_        SDFHx1_ASAP7_75t_R              1.0      55.8       60.0
+  _11075_        SDFHx1_ASAP7_75t_R              1.0      40.7       60.0
+  _11237_        SDFHx2_ASAP7_75t_L              2.4      28.9       25.0
+  _13346_        INVx2_ASAP7_75t_L               2.4      26.9       25.0
+
+The delay does not fall with the drive strength as fast as the allowance does. The 20 ps slack
+margin covers these excesses, and the sign-off's slack checks of both B0 levels pass (runs 161
+and 162), but the allowance is an estimate and not a bound.
+
 The replace enable keeps 293.9 ps against the specification's 200 ps (275.5 ps before), still
 106.1 ps short of the plan's aim of 400 ps. The B0 patch now uses 30 spares at the top (38 at release
 1.4) and 69 in the partition; 80 and 113 nets are touched.

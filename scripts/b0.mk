@@ -152,3 +152,16 @@ base-xor: $(foreach level,$(B0_LEVELS),base-xor-$(level))
 base-xor-fault: $(foreach level,$(B0_LEVELS),base-xor-fault-$(level))
 .PHONY: $(foreach level,$(B0_LEVELS),$(level)-b0 $(level)-b0-timing equivalence-b0-$(level) base-xor-$(level) base-xor-fault-$(level))
 .PHONY: equivalence-b0 base-xor base-xor-fault check-b0 $(foreach level,$(B0_LEVELS),check-b0-$(level))
+
+# LEAF LOADS
+# The arrival at each leaf's driver in B0 against A0, both at SS, set beside the load allowance
+# that the leaf choice counts: the spare's load slows the driver's other loads by that much.
+$(foreach level,$(B0_LEVELS),b0-leaf-delay-$(level)): b0-leaf-delay-%: $(B0_DIR)/%/b0.stamp
+	awk -F'\t' '$$1 == "leaf" { print "net\t" $$3 }' $(B0_DIR)/$*/eco/patch.ports > $(B0_DIR)/$*/eco/leaves.txt
+	$(call b0_env,$*) CORNER=slow STAGE_DB=$(B0_DIR)/$*/final.odb STAGE_SPEF=$(B0_DIR)/$*/final.spef \
+	  CANDIDATES=$(B0_DIR)/$*/eco/leaves.txt ARRIVALS=$(B0_DIR)/$*/eco/leaves.b0.txt \
+	  $(call lay_out,$(B0_BUILD)/$*,flow/common/eco_arrivals.tcl,leaf_delay)
+	python3 scripts/leaf_delay.py --top $* --ports $(B0_DIR)/$*/eco/patch.ports --old $(BUILD)/$*/final.v \
+	  $(call b0_liberty,$*) --a0 $(B0_DIR)/$*/eco/arrivals.txt --b0 $(B0_DIR)/$*/eco/leaves.b0.txt | tee $(B0_DIR)/$*/eco/leaf_delay.rpt
+b0-leaf-delay: $(foreach level,$(B0_LEVELS),b0-leaf-delay-$(level))
+.PHONY: b0-leaf-delay $(foreach level,$(B0_LEVELS),b0-leaf-delay-$(level))
