@@ -285,6 +285,52 @@ def case_backlog(rng):
     return [(source_from(cell), scene_evidence(rng), gm.Config())]
 
 
+# FRONT-LOADED TILES
+# In beat order, each mode goes to the interior destination within four cells that has the
+# fewest candidates so far, ties at random, until the tile holds its share. The early beats of
+# every quadrant window then carry four candidates each, and halo and edge modes cross into a
+# neighbouring partition wherever its cells are lighter.
+def front_loaded(rng, total, partitions):
+    counts = {}
+    placed = 0
+    beats = []
+    for beat in range(gm.SOURCE_BEATS):
+        _quadrant, x, y = gm.source_cell(beat)
+        modes = []
+        for _m in range(gm.MODES):
+            targets = []
+            if placed < total:
+                for dy in range(-4, 5):
+                    for dx in range(-4, 5):
+                        tx, ty = x + dx, y + dy
+                        if (gm.is_interior(tx, ty) and gm.partition_of(tx, ty) in partitions
+                                and counts.get((tx, ty), 0) < gm.BIN_SLOTS):
+                            targets.append((counts.get((tx, ty), 0), dx, dy))
+            if not targets:
+                modes.append((0, 0, 0, 0, 0, 0))
+                continue
+            fewest = min(count for count, _dx, _dy in targets)
+            _count, dx, dy = rng.choice([t for t in targets if t[0] == fewest])
+            counts[(x + dx, y + dy)] = fewest + 1
+            placed += 1
+            vx = 256 * dx + rng.randint(-120, 120)
+            vy = 256 * dy + rng.randint(-120, 120)
+            modes.append((rng.randint(60, 255), vx, vy,
+                          rng.randint(2, 40), rng.randint(2, 40), rng.randint(-12, 12)))
+        occupied_mass, free_mass = masses(rng, sum(mode[0] for mode in modes))
+        beats.append(raw_record(modes, occupied_mass, free_mass))
+    return beats
+
+
+def case_front(rng):
+    tiles = []
+    for _ in range(3):
+        tiles.append((front_loaded(rng, 2500, (0, 1, 2, 3)), scene_evidence(rng), gm.Config()))
+    for _ in range(3):
+        tiles.append((front_loaded(rng, 1900, (0, 1)), scene_evidence(rng), gm.Config()))
+    return tiles
+
+
 CONFIG_SEQUENCE = (
     gm.Config(),
     gm.Config(noise_x=0x30, noise_y=0x00, survival=0x60, gate=0x08, decay=0x40,
@@ -567,6 +613,7 @@ CASES = {
     "replace": (case_replace, 111),
     "ready_level": (case_ready_level, 112),
     "long_run": (case_long_run, 113),
+    "front": (case_front, 114),
 }
 
 # Cases whose bench needs the words that each source beat brings to each partition
