@@ -24,8 +24,7 @@ proc finish {} {
 
 # UTILIZATION
 # Cell area (taps, spares, clock and repair cells; no fillers or decaps) over the rows that are
-# left once macros and their halos are cut out, less the rows under channel blockages. It is
-# held to the target at the precision of one decimal, so that 64.4% meets 64%.
+# left once macros and their halos are cut out, less the rows under channel blockages.
 set target [dict get {grid_tile 62.0 grid_filter 64.0} $design]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -48,10 +47,10 @@ foreach row [$block getRows] {
     }
   }
 }
-set utilization [format %.1f [expr {100.0 * $cell_area / ($row_area - $blocked_area)}]]
-puts [format "utilization %s %.1f%% (cells %.0f um2, placeable %.0f um2, target %.0f%%)" $stage_name $utilization $cell_area [expr {$row_area - $blocked_area}] $target]
-if {$utilization > $target + 0.4} {
-  fail "utilization $stage_name $utilization% over the target of [format %.0f $target]%"
+set utilization [expr {100.0 * $cell_area / ($row_area - $blocked_area)}]
+puts [format "utilization %s %.2f%% (cells %.0f um2, placeable %.0f um2, target %.0f%%)" $stage_name $utilization $cell_area [expr {$row_area - $blocked_area}] $target]
+if {$utilization > $target} {
+  fail [format "utilization %s %.2f%% over the target of %.0f%%" $stage_name $utilization $target]
 }
 
 # The other checks hold for the placed database, and later stages keep its macros, pins and chains.
