@@ -31,7 +31,6 @@ proc read_physical_libraries {} {
 proc estimate_by_extraction_rules {} {}
 proc leave_out_noise_cures {} {}
 proc raise_placement_effort {} {}
-proc spend_slack_on_area {} {}
 proc repair_hold_misses {margin} {
   repair_timing -hold -hold_margin $margin
 }

@@ -272,11 +272,10 @@ foreach cluster $clusters {
     set fixed_area [expr {$fixed_area + [content_area [lindex $cluster 3]]}]
   }
 }
-# The spares take 2.4% of the partition's cell area at insertion, so that they stay above 2% while
-# the clock tree and the later repairs add about 9% to the area. The top, whose utilization has
-# room, keeps 2.7%. The sets that this needs are dealt out evenly, the clusters listed first
-# taking one more.
-set spare_share [dict get {grid_tile 0.024 grid_filter 0.027} $design]
+# The spares take 2.7% of the cell area at insertion, so that they stay above 2% while the clock
+# tree and the later repairs add up to 35% to the area. The sets that this needs are dealt out
+# evenly, the clusters listed first taking one more.
+set spare_share 0.027
 set set_area [content_area $spare_set]
 set set_count [expr {max($grid_clusters, int(ceil(($spare_share * $cell_area - $fixed_area) / $set_area)))}]
 

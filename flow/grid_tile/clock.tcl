@@ -29,18 +29,11 @@ set ::clock_tree_built 1
 read_sdc [file join $repo constraints $design.func.sdc]
 
 # REPAIR
-# Setup slack beyond the margin goes back into area from here on, since the partition closes with
-# some 20 ps to spare and its utilization is at the target.
 # Hold is repaired with 10 ps in hand. The SRAM inputs need 50 ps at every corner, and flat timing
 # across the hierarchy reads hold inside the partition up to 6 ps worse than the partition alone.
-# The kit's delay cells, which the list of cells kept out bars with every other xp67 cell, stand
-# in for three or four buffers each.
 estimate_parasitics -placement
-spend_slack_on_area
 repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 10
-set_dont_use [get_lib_cells */HB*xp67*]
 buffer_bare_ports
 detailed_placement
 check_placement -verbose

@@ -14,17 +14,11 @@ report_stage groute
 
 # REPAIR ON GLOBAL ROUTES
 # Slew is repaired again on the global routes, whose detours lengthen the long scan and port
-# wires, with a margin for what detailed routing adds. The timer gives no slew to the nets that
-# case analysis holds constant, where the sign-off still reads one, so the scan enable's tree is
-# repaired with its case taken off.
+# wires, with a margin for what detailed routing adds.
 global_route -start_incremental
-unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 10
-set_dont_use [get_lib_cells */HB*xp67*]
 buffer_bare_ports
 detailed_placement
 global_route -end_incremental
