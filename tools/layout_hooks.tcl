@@ -12,11 +12,6 @@ proc raise_placement_effort {} {
   set_effort high
 }
 
-# Stored in the design, so that every later setup repair gives slack beyond its margin for area.
-proc spend_slack_on_area {} {
-  set_opt_config -spend_slack 1
-}
-
 # Without -hold_missed_only laypnr keeps about 10 ps in hand at every end that meets the margin.
 proc repair_hold_misses {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
