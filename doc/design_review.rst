@@ -297,6 +297,31 @@ Found in verification
        withdrawn, and raised again after the 64-cycle guard with a new
        snapshot.
      - ``+test=reset_apb`` (a long APB reset in mid-traffic)
+   * - 14
+     - The crossbar queues were sized for an interior row of even load. A
+       tile whose candidates come in its early beats sends a partition more
+       than one word a cycle for hundreds of cycles, and the source stops
+       once 20 words wait. Front-loaded tiles at 2.44 candidates a
+       destination, or 3.9 in two partitions, take 1,864 cycles a super-tile
+       against 1,600 (run 165).
+     - high
+     - None within the requirements. An unlimited store ahead of the write
+       ports would hold up to 322 words of one partition and 553 of all
+       four, more than the four FIFOs' 512 and far more than the top's area
+       allows in flip-flops. The specification (Throughput) states the order
+       condition, and the figure stands as a miss in ``signoff/pending``.
+     - ``+test=converge_one`` (case front, ``FIGURE
+       front_supertile_cycles``); queue depth trials, run 166
+   * - 15
+     - The floorplan check failed only above the target plus 0.4 points, so
+       the partition's final 62.35% passed against 62%.
+     - medium
+     - The check fails over the target, and the partition's 62.35% stands
+       as a miss in ``signoff/pending``. A partition flow that meets 62%
+       (61.88%) moved the partition's insertion delay and left the top
+       6.5 ps short at 65.74% (record tile_area).
+     - ``make check-grid_tile``; run 167 shows the check failing on the
+       release 1.4 partition
 
 Review of release 1.3 and the speed grade's plan
 ------------------------------------------------

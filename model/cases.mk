@@ -4,7 +4,7 @@ MODEL_PYTHON ?= python3 -B
 CASES_DIR := tests/cases
 CASES_SCRATCH = $(BUILD)/model/cases
 
-.PHONY: cases model-test cases-check prior-search
+.PHONY: cases model-test cases-check prior-search word-backlog
 
 cases:
 	$(MODEL_PYTHON) model/make_cases.py --out $(CASES_DIR)
@@ -21,3 +21,7 @@ cases-check: model-test
 # Largest error of the 8-bit prior, searched over sequences of frames for each DECAY ceiling.
 prior-search:
 	$(MODEL_PYTHON) model/prior_error.py
+
+# Peak words waiting ahead of each FIFO write port, with a store of no limit before it.
+word-backlog:
+	$(MODEL_PYTHON) model/word_backlog.py

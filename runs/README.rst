@@ -175,6 +175,34 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 162    grid_filter  sign-off (B0)        +7.0      .          +3.8    0         0       7,268       `signoff_1_4.rst`_
 163    both         views                .         .          .       .         .       .           `signoff_1_4.rst`_
 164    both         B0 leaf delays       .         .          .       .         .       .           `b0.rst`_
+165    grid_filter  bench (RTL)          .         .          .       .         .       .           `front_throughput.rst`_
+166    grid_filter  bench, queue depth   .         .          .       .         .       .           `front_throughput.rst`_
+167    grid_tile    final (rebuilt 1.4)  +11.2     0          +13.4   0         0       16,016      `tile_area.rst`_
+168    grid_tile    final                .         .          .       .         .       15,976      `tile_area.rst`_
+169    grid_tile    final                .         .          .       .         .       16,030      `tile_area.rst`_
+170    grid_tile    final                .         .          .       .         .       16,030      `tile_area.rst`_
+171    grid_tile    final                .         .          .       .         .       16,030      `tile_area.rst`_
+172    grid_tile    final                +17.1     0          +6.3    .         .       16,030      `tile_area.rst`_
+173    grid_tile    final                +16.7     0          +6.0    .         .       15,925      `tile_area.rst`_
+174    grid_tile    final                +17.7     0          +3.8    .         .       15,958      `tile_area.rst`_
+175    grid_tile    final                +15.3     0          +5.7    .         .       15,941      `tile_area.rst`_
+176    grid_tile    route (failed)       .         .          .       .         .       .           `tile_area.rst`_
+177    grid_tile    final                +15.9     0          +0.9    .         .       16,063      `tile_area.rst`_
+178    grid_tile    final                +17.4     0          +4.7    .         .       15,991      `tile_area.rst`_
+179    grid_tile    final                +13.3     0          +13.3   .         .       15,966      `tile_area.rst`_
+180    grid_tile    final                +12.2     0          +8.9    .         .       15,997      `tile_area.rst`_
+181    grid_tile    final                +16.3     0          +6.0    .         .       15,929      `tile_area.rst`_
+182    grid_tile    final                +16.4     0          +13.4   .         .       15,945      `tile_area.rst`_
+183    grid_tile    final                +15.4     0          +10.9   .         .       15,924      `tile_area.rst`_
+184    grid_tile    final                +15.0     0          +13.7   .         .       15,941      `tile_area.rst`_
+185    grid_tile    final                +17.9     0          +4.9    .         .       15,874      `tile_area.rst`_
+186    grid_tile    final                +12.9     0          +4.8    .         .       15,835      `tile_area.rst`_
+187    grid_tile    final                +17.3     0          +13.2   .         .       15,895      `tile_area.rst`_
+188    grid_tile    sign-off (partial)   +22.5     0          +13.0   .         .       15,895      `tile_area.rst`_
+189    grid_tile    final                +17.3     0          +13.2   .         .       15,895      `tile_area.rst`_
+190    grid_tile    final                +16.9     0          +13.2   0         0       15,895      `tile_area.rst`_
+191    grid_filter  final                -6.5      -18        +6.3    .         .       7,873       `tile_area.rst`_
+192    grid_tile    sign-off (whole)     +22.5     0          +13.0   0         0       15,745      `tile_area.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -225,7 +253,11 @@ mapping after the top's B0 failed at release 1.4 (run 147); in their "B0 patch" 
 and hold are the changed registers' worst (``make LEVEL-b0-timing``), not the level's, and the
 top's rows read the partition's B0 views of the same run. Runs 157 to 163 are the release 1.4
 run of commit deb1038 from a fresh clone (``make signoff``, CI beside it, ``make views`` after
-it); run 158's figures are the top's flow figures, equal to run 143's.
+it); run 158's figures are the top's flow figures, equal to run 143's. Run 165 is the sign-off's bench check on
+the released RTL with the new testbench, and run 166 the queue depth trials and ``make
+word-backlog``. Run 167 rebuilds release 1.4 and runs 168 to 190 are the partition's utilization trials, each judged on the
+layout tool's final database, run 192 the whole sign-off of run 190's partition and run 191 the
+top built on its views.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst
 .. _tile_signoff_timing.rst: tile_signoff_timing.rst
@@ -247,3 +279,5 @@ it); run 158's figures are the top's flow figures, equal to run 143's.
 .. _signoff_1_3.rst: signoff_1_3.rst
 .. _top_area.rst: top_area.rst
 .. _signoff_1_4.rst: signoff_1_4.rst
+.. _front_throughput.rst: front_throughput.rst
+.. _tile_area.rst: tile_area.rst
