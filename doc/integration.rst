@@ -116,11 +116,6 @@ points, 2 um apart, over the 16 um of the pad.
 a rail, two or three straps under each pad), and fails when a pad reaches beyond the
 die or covers no strap of its rail.
 
-The plan before this one (VDD at (25 + 50 i, 25 + 50 j), VSS at
-(50 + 50 i, 25 + 50 j)) put the easternmost VSS pads 2.66 um beyond the
-east edge and left the west edge 47 um from a VSS bump, where the own drop
-check missed by 0.04 points (record top_ir_pins, bump plan).
-
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add: 2.4% for the top (bump to partition pin) and 0.6%
 inside the partition. Both levels meet their shares in the sign-off and in
@@ -202,7 +197,9 @@ falls the synchronized reset is high, the handshake port registers clear at
 the next edge and every register behind them one edge later. The partitions
 get ``rst_core_n`` as a pipelined synchronous reset. The reset pins are timed
 with a maximum delay of 833.3 ps and no hold check. The specification,
-section Resets, gives what each reset alone does to the ports.
+section Resets, gives what each reset alone does to the ports. The core does
+not restart after its reset while ``pclk`` is stopped or ``rst_apb_n`` is
+low.
 
 Port budgets
 ------------

@@ -102,17 +102,22 @@ address  name              type  reset         fields
 
 The three status counters count in the core, wrap at 2^32 and are copied to
 the register block at every refresh of the configuration handshake, so a
-read lags the core by at most 400 clk_core cycles. In B0 a candidate that a
-merge lane drops under the B0 replace rule is counted in none of them.
+read lags the core by at most 400 clk_core cycles, counted back from the edge
+at which ``apb_pready`` rises. The core counts VANISHED as the beats enter
+the advection lanes and OVERFLOW as binning drops candidates, both before
+each partition's swap. Every count of a super-tile is in the core's counters
+before its fourth result beat transfers. In B0 a candidate that a merge lane
+drops under the B0 replace rule is counted in none of them.
 
 APB transfers
 -------------
 
 An access takes the setup phase and two cycles of access phase, so it has
 one wait state: ``apb_pready`` is low in the first cycle with ``apb_penable``
-high and high in the second, for one cycle. The one exception is an
-access that starts while the register block is still leaving an APB reset,
-which is held with extra wait states until the reset has ended. Read data and ``apb_pslverr`` are valid while
+high and high in the second, for one cycle. ``apb_pready`` is high only in
+the second access cycle. The one exception is an access that starts while
+the register block is still leaving an APB reset, which is held with at most
+three extra wait states until the reset has ended. Read data and ``apb_pslverr`` are valid while
 ``apb_pready`` is high. An access to an address that the table does not name,
 or a write to a read-only register, ends with ``apb_pslverr`` high, and a
 write there changes nothing.

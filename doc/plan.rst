@@ -321,10 +321,15 @@ its APB reset, is withdrawn and raised again after the 64-cycle guard, so
 the status snapshot that it carries is taken anew.
 
 A write that completes at least 400 clk_core cycles before a super-tile's
-first source beat applies to that super-tile, and one that completes before
-``rst_core_n`` rises applies to the first super-tile after that core reset. One that completes later applies to that
-super-tile or to a later one. The status registers lag the core by at most
-400 clk_core cycles.
+first source beat applies to that super-tile, unless ``rst_apb_n`` falls
+within 400 clk_core cycles after it completes, when it may be lost. One that
+completes before ``rst_core_n`` rises applies to the first super-tile after
+that core reset. The register block takes a write at the edge that raises
+``apb_pready``, one ``pclk`` cycle before the transfer completes, so a write
+that completes less than 400 clk_core cycles before the first source beat, or
+at most one ``pclk`` cycle after it, applies to that super-tile or to a later
+one. One that completes later applies to a later one. The status registers
+lag the core by at most 400 clk_core cycles.
 
 Flow control and the ready threshold
 ------------------------------------
@@ -366,7 +371,8 @@ when ``rst_core_n`` falls drops it, with its valid, and starts again at beat 0
 of a new super-tile after the reset. The hold rule of the streams does not
 apply across a core reset, and the engine likewise drops ``res_valid``
 without a transfer. A result beat that transfers between the fall of
-``rst_core_n`` and the edge at which ``res_valid`` clears is a valid record.
+``rst_core_n`` and the edge at which ``res_valid`` clears, up to and
+including that edge, is a valid record.
 
 Core reset (``rst_core_n`` alone)
   Two clk_core edges after the reset input falls, the synchronized reset is
@@ -380,18 +386,25 @@ Core reset (``rst_core_n`` alone)
   reset ends, at most 400 clk_core cycles after it. After release the core takes a fresh copy of the
   configuration from the register block, so the APB settings stay in force
   without a new write. ``src_ready`` and ``evd_ready`` rise only after that
-  copy has arrived and every partition has left reset. All three streams then
-  restart at beat 0 of a new super-tile.
+  copy has arrived and every partition has left reset. This needs ``pclk``
+  running and ``rst_apb_n`` high, and then takes at most 200 clk_core cycles
+  after the later of the two releases. All three streams then restart at
+  beat 0 of a new super-tile.
 
 APB reset (``rst_apb_n`` alone)
   ``apb_pready`` and ``apb_pslverr`` go low at the edge after the synchronized
   reset rises, and the registers return to their reset values one edge later.
   ``apb_pready`` stays low while the synchronized reset is high, so an access
-  that starts in the first cycles after ``rst_apb_n`` rises is held with extra
-  wait states until the register block has left reset.
+  that starts in the first cycles after ``rst_apb_n`` rises is held with at
+  most three extra wait states until the register block has left reset.
+  An access that the reset cuts off is lost, since the APB master is reset
+  with the block. The one exception is a write cut off in its second access
+  cycle. The register block has already taken it, so it may reach the core's
+  copy, which keeps it until the first refresh after the reset.
   The core keeps processing with the copy it holds. The refresh after the
-  reset ends brings the reset values to the core, and they apply as any write
-  does. The status registers read zero until that refresh.
+  reset ends brings the reset values to the core. They apply as a write that
+  completes when the register block leaves reset, three ``pclk`` edges after
+  ``rst_apb_n`` rises. The status registers read zero until that refresh.
 
 Throughput
 ----------
@@ -408,9 +421,36 @@ allows no other reading: a super-tile whose candidates average five a
 destination but all land in one partition would need at least 5,185 cycles.
 Since a shift is at most four cells, one partition can in fact receive at
 most 24 x 24 x 4 = 2,304 candidates, or 2,369 words, and each of two
-partitions that share the load at most about 2,240 words. Converging into one partition
-and a tile with all its load in two partitions are measured and listed as
-known limits.
+partitions that share the load at most about 2,240 words. These bound words,
+not cycles. A tile with its load in two partitions takes at least the words
+of the busier one, and more where it waits or its words come in bursts, so
+the design holds no figure in cycles for every such load. It holds 1,600
+cycles where each of the two takes at most 1,345 words under the order
+condition below.
+
+The 1,600 cycles also depend on the order in which the candidates come
+within the tile. A partition takes words from the beats of all four
+quadrant windows, so it can receive up to four words a cycle. Words beyond
+one a cycle wait in its crossbar queues, which hold 20, and once a queue
+that a beat needs is full the source stops. A super-tile keeps the source
+at full rate only while, for every run of source beats, each partition
+receives at most one word a beat of the run plus about 20. The stated
+workload meets this (1,600 cycles), but a tile whose load comes in its early
+beats does not, even at fewer than five candidates a destination. In the
+bench case front, with 2.44 candidates a destination over the whole tile or
+3.9 in two partitions, all in the first 640 to 700 beats, a super-tile takes
+1,864 cycles (run 165).
+
+No buffering within the requirements closes this. With one word a cycle out
+of each partition's queues, a store without limit ahead of the write port
+would hold at most 107 words of one partition in the first front tiles and
+322 in the others, 553 words in all four at once (reference model, run
+166). The four FIFOs hold 512 words in all and take one word a cycle each,
+so they cannot stand in for that store, and 300 queue entries of 77 bits
+would take about 6,700 um2 of flip-flops, where the top has 300 um2 left
+under its utilization target. Lane queues of 8, 16 and 32 entries give 1,824, 1,792
+and 1,744 cycles in the same case (run 166). Super-tiles whose load comes
+early are a known limit.
 
 A merge lane takes one candidate step a cycle and gives each cell eight
 steps, empty slots included, so two lanes take 256 x 8 / 2 = 1,024 cycles a
@@ -655,9 +695,10 @@ pins, and the M5 straps drop onto the SRAMs' M4 supply pins. The cells in a
 pin channel have no rails over the banks beside them, so they are fed only by
 the M5 straps inside the channel. The M5 pitch is an eighth of a bank pair
 (44.52 um), so that every channel holds two strap pairs about 2 um in from
-each bank and no cell lies more than 2.8 um from one. The top adds M7 straps at 10.8 um
-over the whole die, which drop onto the partitions' M6 pins, and an M8/M9
-mesh of 1.6 um straps at 10.8 um for each rail.
+each bank and no cell lies more than 2.8 um from one. The top adds M7 straps at a pitch of
+10.8 um over the whole die, which drop onto the partitions' M6 pins, four more M7 straps on
+each partition's vertical centre line, where the sign-off's drop model draws the partition's
+current, and an M8/M9 mesh of 2.0 um straps at a pitch of 6.0 um for each rail.
 
 Supply enters only at the bumps. They stand on a lattice of 25 um in x and
 50 um in y, centred on the die, with the rails alternating along each row and
@@ -667,14 +708,14 @@ row, and every die edge has a bump of each rail in alternate rows:
 * VDD bumps at (15 + 25 k, 25 + 50 j) um with k + j even, k = 0 to 23, j = 0 to 5
 * VSS bumps at (15 + 25 k, 25 + 50 j) um with k + j odd
 
-Each rail has 72 bumps. Every pad lies inside the die. The first plan, with
-VDD at (25 + 50 i, 25 + 50 j) and VSS at (50 + 50 i, 25 + 50 j), put the
-easternmost VSS pads 2.66 um beyond the east edge and left the west edge 47 um
-from a VSS bump; the own drop check at the partition pins missed there
-(record top_ir_pins, bump plan).
+Each rail has 72 bumps. Every pad lies inside the die.
 
 A bump pad is 16 um square. It feeds the M9 straps of its own rail that cross
 it along the pad's whole height, which the sign-off check sees as points at
 2 um steps.
 The static IR-drop limit of 3% per rail is split as 2.4% for the top and
-0.6% for the partition.
+0.6% for the partition, since the drops add. The partition's share covers its
+rails and M5/M6 straps from its M6 pins to its cells. The top's covers the
+path from the bumps through the M8/M9 mesh and the M7 straps to the
+partitions' M6 pins and to the top's own cells. The integration notes give
+the drops of the released layouts.
