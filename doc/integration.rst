@@ -124,12 +124,12 @@ the own check:
 ===========================  =====  ======  ======  ====================================
 drop                         share  VDD     VSS     run
 ===========================  =====  ======  ======  ====================================
-grid_tile, inside            0.6%   0.40%   0.38%   run 126 (sign-off)
-grid_filter, sign-off check  2.4%   2.07%   1.86%   run 127 (sign-off, partitions at
+grid_tile, inside            0.6%   0.40%   0.38%   run 195 (sign-off)
+grid_filter, sign-off check  2.4%   2.07%   1.86%   run 196 (sign-off, partitions at
                                                     their pins' midpoints)
-grid_filter, at the          2.4%   0.83%   0.70%   run 125 (own check, partitions by
+grid_filter, at the          2.4%   0.83%   0.70%   run 194 (own check, partitions by
 partition pins                                      their current maps)
-grid_filter, top cells       2.4%   1.47%   1.59%   run 125 (own check)
+grid_filter, top cells       2.4%   1.44%   1.56%   run 194 (own check)
 ===========================  =====  ======  ======  ====================================
 
 The sign-off check loads each partition at the midpoints of its M6 pins,
@@ -140,8 +140,8 @@ partition's current spread over its M6-M7 crossings by the partition's own
 current map and the top's cells loaded by the top's sign-off power map
 (record top_ir_pins).
 
-Power on the stress workload is 126.2 mW for one partition (run 23) and
-561 mW for the block (run 127).
+Power on the workload is 126.2 mW for one partition (run 195) and
+559.5 mW for the block (run 196).
 Both take the SRAMs at the specification's per-macro figures, so they are
 estimates.
 
@@ -165,10 +165,9 @@ Each port budget counts from the mean clock arrival at the port registers,
 so the chip sees the block's clock insertion delay in the timing views
 rather than in the budgets. The insertion delays below were measured with
 ``make clock-report-grid_tile clock-report-grid_filter`` on the final
-databases and parasitics of the release commit 771845e, in its ``make
-signoff`` (run 76). Port registers are the registers behind the ports, and
-their spread is the widest distance from the mean, against a limit of 41.7
-ps.
+databases and parasitics of release 1.5 (run 194). Port registers are the
+registers behind the ports, and their spread is the widest distance from the
+mean, against a limit of 41.7 ps.
 
 =============================  ======================  ======================  =================
 tree                           slow: min, mean, max    fast: min, mean, max    port registers
@@ -176,19 +175,19 @@ tree                           slow: min, mean, max    fast: min, mean, max    p
 =============================  ======================  ======================  =================
 partition ``clk_core``,        302.7, 340.7, 390.1     170.8, 198.8, 226.8     426 within 12.3,
 26,212 registers                                                               10.7
-top ``clk_core``,              476.8, 563.1, 646.4     283.1, 340.2, 395.7     846 within 36.9,
-11,167 registers                                                               23.5
-top ``pclk``, 280 registers    506.2, 554.2, 595.3     295.6, 320.8, 343.7     108 within 12.3,
-                                                                               5.0
+top ``clk_core``,              430.0, 507.8, 592.2     263.4, 313.3, 371.0     846 within 15.9,
+11,174 registers                                                               17.6
+top ``pclk``, 280 registers    440.6, 483.7, 518.3     257.1, 282.6, 302.7     108 within 11.6,
+                                                                               8.2
 =============================  ======================  ======================  =================
 
 The top's ``clk_core`` row counts the top's own registers. Its tree is
 balanced against the partitions' insertion delay: at the slow corner the
-clock reaches the four partition pins at 209 to 243 ps, and the partitions'
-registers at 503 to 591 ps, with their means 14 to 18 ps ahead of the top's
-registers (9 to 12 ps at the fast corner). The sign-off command's port skew
-check reads 36.4 ps on the top at the release (run 78; 14.8 ps in run 41,
-before the FIFOs' grid moved the spine's placement), against 41.7 ps.
+clock reaches the four partition pins at 166 to 201 ps, and the partitions'
+registers at 464 to 550 ps, with their means 5.5 ps ahead to 3.9 ps behind
+the top's registers (4.6 to 13.9 ps ahead at the fast corner). The sign-off
+command's port skew check reads 18.7 ps on the top (run 196) and 12.1 ps on
+the partition (run 195), against 41.7 ps.
 
 ``rst_core_n`` and ``rst_apb_n`` are active low and asynchronous at the
 pins. Each is sampled by a two-stage synchronizer in its own domain and must
@@ -308,32 +307,24 @@ whose extraction was refused keeps any SPEF of an earlier layout, so these
 views read the stage's log and fail when it records a refusal, rather than
 take the older file.
 
-At commit 0c14242, on the partition of run 19 and the top of run 31,
-``make views-a0`` wrote every view of both levels: GDS, LEF, netlist, the
-``func`` and ``shift`` SDC, and SPEF and Liberty at the slow, typical and
-fast corners. The top now routes with no router marker, so its extraction
-is accepted and its SPEF and timing models are written, which the top of run
-22 could not give. The partition's models have 412 pins and the top's 701.
-No layout stage ran again in a build folder copied with its stage stamps
-into a checkout of that commit. In its first call make merged both levels'
-GDS again from the same DEF, which changes only the dates in the file, and
-later calls did not. The cause was not found.
-
-At the release commit 771845e, ``make views`` wrote every view of A0 and
-B0 at both levels in 7.5 minutes, after the commit's ``make signoff``.
-Before that, ``make views-b0`` wrote every view of both B0 levels at commit 0c14242,
-from the B0 ECO of the partition of run 38 and the top of run 39 (runs 49
-and 52). The top's three timing models warn that exceptions given with
-``-through`` or ``-to`` are left out of the model, as at A0.
+At release 1.5, ``make views`` wrote every view of A0 and B0 at both
+levels (GDS, LEF, netlist, the ``func`` and ``shift`` SDC, and SPEF and
+Liberty at the slow, typical and fast corners) in 56 s, in the release clone
+after its ``make signoff`` (run 199). The partition's models have 412 pins
+and the top's 701. The top's three timing models warn that exceptions given
+with ``-through`` or ``-to`` are left out of the model.
 
 Sign-off state
 --------------
 
-At release 1.4 (commit deb1038, ``make signoff`` from a fresh clone, runs
-158 to 162) every whole sign-off run ends SIGNOFF PASS: the partition at A0
-(run 159) and B0 (run 161), the top at A0 (run 160) and B0 (run 162). The
-A0 and B0 DEF and GDS of both levels equal ``release/layouts.sha256``.
-``signoff/pending`` is removed. What the block still needs from outside:
+At release 1.5 (commit eeb3e19, ``make signoff`` from a fresh clone, runs
+194 to 198) the partition ends SIGNOFF PASS at A0 (run 195) and B0 (run
+197), and the top SIGNOFF OPEN at A0 (run 196) and B0 (run 198), on the
+throughput of front-loaded super-tiles alone. The partition's final
+utilization, 62.35% against 62%, is the other listed miss, so the block is
+not signed off. The A0 and B0 DEF and GDS of both levels equal
+``release/layouts.sha256``, unchanged from release 1.4. ``signoff/pending``
+gives each miss with its figure and cause. What the block still needs from outside:
 
 * The fabric adapter's owner has not accepted the pin order.
 * Whether a package takes the checkerboard bump plan is for the chip's bump

@@ -444,13 +444,13 @@ bench case front, with 2.44 candidates a destination over the whole tile or
 No buffering within the requirements closes this. With one word a cycle out
 of each partition's queues, a store without limit ahead of the write port
 would hold at most 107 words of one partition in the first front tiles and
-322 in the others, 553 words in all four at once (reference model, run
-166). The four FIFOs hold 512 words in all and take one word a cycle each,
-so they cannot stand in for that store, and 300 queue entries of 77 bits
-would take about 6,700 um2 of flip-flops, where the top has 300 um2 left
-under its utilization target. Lane queues of 8, 16 and 32 entries give 1,824, 1,792
-and 1,744 cycles in the same case (run 166). Super-tiles whose load comes
-early are a known limit.
+322 in the others, 553 words in all four at once (``make word-backlog``,
+run 166). The four FIFOs hold 512 words in all and take one word a cycle
+each, so they cannot stand in for that store, and 300 queue entries of 77
+bits would take about 6,700 um2 of flip-flops, where the top has 300 um2
+left under its utilization target. Lane queues of 8, 16 and 32 entries give
+1,824, 1,792 and 1,744 cycles in the same case (run 166). Super-tiles whose
+load comes early are a known limit.
 
 A merge lane takes one candidate step a cycle and gives each cell eight
 steps, empty slots included, so two lanes take 256 x 8 / 2 = 1,024 cycles a

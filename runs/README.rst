@@ -203,61 +203,70 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 190    grid_tile    final                +16.9     0          +13.2   0         0       15,895      `tile_area.rst`_
 191    grid_filter  final                -6.5      -18        +6.3    .         .       7,873       `tile_area.rst`_
 192    grid_tile    sign-off (whole)     +22.5     0          +13.0   0         0       15,745      `tile_area.rst`_
+193    both         CI (fresh clone)     .         .          .       .         .       .           `signoff_1_5.rst`_
+194    both         final (A0, B0)       +4.4      0          +6.2    .         0       .           `signoff_1_5.rst`_
+195    grid_tile    sign-off (whole)     +20.2     0          +13.3   0         0       15,866      `signoff_1_5.rst`_
+196    grid_filter  sign-off (whole)     +4.8      .          +3.8    0         0       7,268       `signoff_1_5.rst`_
+197    grid_tile    sign-off (B0)        +20.1     0          +13.3   0         0       15,866      `signoff_1_5.rst`_
+198    grid_filter  sign-off (B0)        +7.0      .          +3.8    0         0       7,268       `signoff_1_5.rst`_
+199    both         views                .         .          .       .         .       .           `signoff_1_5.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
-links. Run 8 stopped before detailed routing because setup on global routes was beyond the
-stage's limit. From run 7 on, the top's figures are on global routes after repair, because
-extraction refuses a layout with shorts. Runs 17 and 18 were numbered 14 and 15 in earlier
-copies of this table and its records, which gave those numbers twice. Runs 15 and 18 were the
-current databases before the outline was derived again at freeze. From run 19 on, both levels
-stand at the outline of the specification's Outline at RTL freeze. Runs 25 to 37 were named T1
-to T7, P0 to P2 and B1 to B3 in their records, which give those names beside the numbers. For
-runs 25 to 31 the DRC column gives the markers of the first detailed route and after the
-rerouting step. Runs 32 and 33 are the IR check alone on the run 22 database (7.46% and 6.87% on
-VDD), and run 34 changed the top's grid, with slack after repair on global routes and the
-markers of its detailed route. Runs 35 and 36 are the B0 ECOs on the databases of runs 19 and 22.
-Runs 38 and 39 rebuilt both levels from committed files on a new machine and repeat runs 19 and
-31 figure for figure. Runs 42 to 48 are the own drop check of the top (I1 to I7), runs 49 to 54
-the B0 ECOs and function checks on the layouts of runs 38 and 39 (B4 to B9), and runs 57 to 59
-the ECO stage's setup repair on extracted wires (T8 to T10), and runs 60 to 64 the supply grid
-over the candidate FIFOs (F1 to F5). Run 65 builds both levels with the three flow changes that
-follow release 1.0 (ECO setup repair, FIFO grid, chain length report); its figures are the top's.
-Runs 66 to 70 are the useful skew at the crossbar's queue heads in the top's ECO stage (T11 to
-T15). Runs 71 to 75 are the B0 top's rerouted nets (B10 to B14). B11, B12 and B14 route
-the touched nets with every other wire held, and B14 does so on the A0 top of run 70.
-Runs 76 to 80 are ``make signoff`` at the release commit 771845e, from a fresh clone: both
-revisions built to GDS, then the four whole sign-off runs. Runs 81 to 83 are the own drop check
-on the release layout under three bump plans (I8 to I10). Runs 84 to 88 are ``make signoff`` at
-release 1.1, commit 905a8c6, from a fresh clone; the figures of run 84 are the top's flow figures
-of run 70, whose DEFs it repeats. Runs 89 and 90 are the own drop check on the power maps of runs 86 and 88.
-Run 91 is ``make ci`` from a fresh clone of commit 18c5564 with an empty HOME: 17 passed, 0
-failed, 0 pending in 34 minutes, with at most 4.1 GB in the clone and its build folder. Runs
-92 and 93 are the sign-off power and IR checks alone on the build of release 1.1, which found
-the partition's GDS merged again with a new checksum. Run 94 is ``make ci`` from a fresh clone of commit 9cb7ef3,
-with the function checks side by side and the layout checks in two lanes: 17 passed, 0 failed,
-0 pending in 32 minutes beside ``make signoff``, with at most 3.8 GB. Runs 95 to 99 are ``make signoff`` at release 1.2,
-commit 9cb7ef3, from a fresh clone; its DEFs and every sign-off figure equal release 1.1's. The figures of run 39 are the final
-stage's, those of run 31 the ECO stage's. Runs 100 to 108 are grid trials on the floorplan
-(G0 to G8), whose figures stand in record top_grid. Run 109 rebuilt commit 78eb905 on a new
-machine. Runs 110 to 123 lay out the top on the new grid: 110 to 113 and 116 on the netlist of
-release 1.2, 118 to 123 on the netlist with the status refresh fix. For runs 111 to 113 the
-hold column is the final stage's, whose reference pin for the port budgets differs from the ECO
-stage's. Run 114 ran a draft of the bench and failed its gate-level runs; run 117 repeats it on
-the committed bench and passes. Run 115 failed its drop check on the feed points of the old
-grid and its levels check on run 114. Run 124 is ``make ci`` from a fresh clone of commit 0aaf7db
-with an empty HOME: 17 passed, 0 failed, 0 pending in 10.5 minutes. Runs 125 to 129 are ``make
-signoff`` at release 1.3, commit 0aaf7db, from a fresh clone; the figures of run 125 are the top's
-flow figures, equal to run 123's. Runs 150 to 156 change the B0 patch's leaf choice and
-mapping after the top's B0 failed at release 1.4 (run 147); in their "B0 patch" rows the slack
-and hold are the changed registers' worst (``make LEVEL-b0-timing``), not the level's, and the
-top's rows read the partition's B0 views of the same run. Runs 157 to 163 are the release 1.4
-run of commit deb1038 from a fresh clone (``make signoff``, CI beside it, ``make views`` after
-it); run 158's figures are the top's flow figures, equal to run 143's. Run 165 is the sign-off's bench check on
-the released RTL with the new testbench, and run 166 the queue depth trials and ``make
-word-backlog``. Run 167 rebuilds release 1.4 and runs 168 to 190 are the partition's utilization trials, each judged on the
-layout tool's final database, run 192 the whole sign-off of run 190's partition and run 191 the
-top built on its views.
+links. Run 8 stopped before detailed routing because setup on global routes was beyond the stage's
+limit. From run 7 on, the top's figures are on global routes after repair, because extraction
+refuses a layout with shorts. Runs 17 and 18 were numbered 14 and 15 in earlier copies of this
+table and its records, which gave those numbers twice. Runs 15 and 18 were the current databases
+before the outline was derived again at freeze. From run 19 on, both levels stand at the outline of
+the specification's Outline at RTL freeze. Runs 25 to 37 were named T1 to T7, P0 to P2 and B1 to B3
+in their records, which give those names beside the numbers. For runs 25 to 31 the DRC column gives
+the markers of the first detailed route and after the rerouting step. Runs 32 and 33 are the IR
+check alone on the run 22 database (7.46% and 6.87% on VDD), and run 34 changed the top's grid,
+with slack after repair on global routes and the markers of its detailed route. Runs 35 and 36 are
+the B0 ECOs on the databases of runs 19 and 22. Runs 38 and 39 rebuilt both levels from committed
+files on a new machine and repeat runs 19 and 31 figure for figure. Runs 42 to 48 are the own drop
+check of the top (I1 to I7), runs 49 to 54 the B0 ECOs and function checks on the layouts of runs
+38 and 39 (B4 to B9), and runs 57 to 59 the ECO stage's setup repair on extracted wires (T8 to
+T10), and runs 60 to 64 the supply grid over the candidate FIFOs (F1 to F5). Run 65 builds both
+levels with the three flow changes that follow release 1.0 (ECO setup repair, FIFO grid, chain
+length report); its figures are the top's. Runs 66 to 70 are the useful skew at the crossbar's
+queue heads in the top's ECO stage (T11 to T15). Runs 71 to 75 are the B0 top's rerouted nets (B10
+to B14). B11, B12 and B14 route the touched nets with every other wire held, and B14 does so on the
+A0 top of run 70. Runs 76 to 80 are ``make signoff`` at the release commit 771845e, from a fresh
+clone: both revisions built to GDS, then the four whole sign-off runs. Runs 81 to 83 are the own
+drop check on the release layout under three bump plans (I8 to I10). Runs 84 to 88 are ``make
+signoff`` at release 1.1, commit 905a8c6, from a fresh clone; the figures of run 84 are the top's
+flow figures of run 70, whose DEFs it repeats. Runs 89 and 90 are the own drop check on the power
+maps of runs 86 and 88. Run 91 is ``make ci`` from a fresh clone of commit 18c5564 with an empty
+HOME: 17 passed, 0 failed, 0 pending in 34 minutes, with at most 4.1 GB in the clone and its build
+folder. Runs 92 and 93 are the sign-off power and IR checks alone on the build of release 1.1,
+which found the partition's GDS merged again with a new checksum. Run 94 is ``make ci`` from a
+fresh clone of commit 9cb7ef3, with the function checks side by side and the layout checks in two
+lanes: 17 passed, 0 failed, 0 pending in 32 minutes beside ``make signoff``, with at most 3.8 GB.
+Runs 95 to 99 are ``make signoff`` at release 1.2, commit 9cb7ef3, from a fresh clone; its DEFs and
+every sign-off figure equal release 1.1's. The figures of run 39 are the final stage's, those of
+run 31 the ECO stage's. Runs 100 to 108 are grid trials on the floorplan (G0 to G8), whose figures
+stand in record top_grid. Run 109 rebuilt commit 78eb905 on a new machine. Runs 110 to 123 lay out
+the top on the new grid: 110 to 113 and 116 on the netlist of release 1.2, 118 to 123 on the
+netlist with the status refresh fix. For runs 111 to 113 the hold column is the final stage's,
+whose reference pin for the port budgets differs from the ECO stage's. Run 114 ran a draft of the
+bench and failed its gate-level runs; run 117 repeats it on the committed bench and passes. Run 115
+failed its drop check on the feed points of the old grid and its levels check on run 114. Run 124
+is ``make ci`` from a fresh clone of commit 0aaf7db with an empty HOME: 17 passed, 0 failed, 0
+pending in 10.5 minutes. Runs 125 to 129 are ``make signoff`` at release 1.3, commit 0aaf7db, from
+a fresh clone; the figures of run 125 are the top's flow figures, equal to run 123's. Runs 150 to
+156 change the B0 patch's leaf choice and mapping after the top's B0 failed at release 1.4 (run
+147); in their "B0 patch" rows the slack and hold are the changed registers' worst (``make
+LEVEL-b0-timing``), not the level's, and the top's rows read the partition's B0 views of the same
+run. Runs 157 to 163 are the release 1.4 run of commit deb1038 from a fresh clone (``make
+signoff``, CI beside it, ``make views`` after it); run 158's figures are the top's flow figures,
+equal to run 143's. Run 165 is the sign-off's bench check on the released RTL with the new
+testbench, and run 166 the queue depth trials and ``make word-backlog``. Run 167 rebuilds release
+1.4 and runs 168 to 190 are the partition's utilization trials, each judged on the layout tool's
+final database, run 192 the whole sign-off of run 190's partition and run 191 the top built on its
+views. Runs 193 to 199 are the release 1.5 run of commit eeb3e19 from a fresh clone
+(``make signoff``, CI beside it, ``make views`` after it); run 194's figures are the top's flow
+figures.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst
 .. _tile_signoff_timing.rst: tile_signoff_timing.rst
@@ -281,3 +290,4 @@ top built on its views.
 .. _signoff_1_4.rst: signoff_1_4.rst
 .. _front_throughput.rst: front_throughput.rst
 .. _tile_area.rst: tile_area.rst
+.. _signoff_1_5.rst: signoff_1_5.rst

@@ -2,6 +2,7 @@ name,figure,value
 grid_filter,bench_candidates_per_cell,5.06
 grid_filter,bench_converge_one_cycles,2112
 grid_filter,bench_fabric_held_beats,0
+grid_filter,bench_front_supertile_cycles,1864
 grid_filter,bench_skewed_cycles,2240
 grid_filter,bench_supertile_cycles,1600
 grid_filter,cell_area_um2,7268.23
@@ -20,6 +21,7 @@ grid_filter,wire_length_um,548794
 grid_filter_b0,bench_candidates_per_cell,5.06
 grid_filter_b0,bench_converge_one_cycles,2112
 grid_filter_b0,bench_fabric_held_beats,0
+grid_filter_b0,bench_front_supertile_cycles,1864
 grid_filter_b0,bench_skewed_cycles,2240
 grid_filter_b0,bench_supertile_cycles,1600
 grid_filter_b0,cell_area_um2,7268.23
@@ -38,6 +40,7 @@ grid_filter_b0,wire_length_um,549583
 grid_tile,bench_candidates_per_cell,5.06
 grid_tile,bench_converge_one_cycles,2112
 grid_tile,bench_fabric_held_beats,0
+grid_tile,bench_front_supertile_cycles,1864
 grid_tile,bench_skewed_cycles,2240
 grid_tile,bench_supertile_cycles,1600
 grid_tile,cell_area_um2,15866
@@ -55,6 +58,7 @@ grid_tile,wire_length_um,745377
 grid_tile_b0,bench_candidates_per_cell,5.06
 grid_tile_b0,bench_converge_one_cycles,2112
 grid_tile_b0,bench_fabric_held_beats,0
+grid_tile_b0,bench_front_supertile_cycles,1864
 grid_tile_b0,bench_skewed_cycles,2240
 grid_tile_b0,bench_supertile_cycles,1600
 grid_tile_b0,cell_area_um2,15866

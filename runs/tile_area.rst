@@ -108,7 +108,7 @@ difference comes from the partition's views alone:
 ==================================  ====================  ====================
 top figure                          release 1.4 views     run 190 views
 ==================================  ====================  ====================
-partition insertion delay, SS       373.7 to 389.2 ps     328.2 to 348.2 ps
+partition tree latency, SS          373.7 to 389.2 ps     328.2 to 348.2 ps
 synthesized cells                   30,240                29,953
 utilization, placed                 58.03%                59.45%
 clock tree buffers                  763                   1,502
