@@ -331,6 +331,93 @@ def case_front(rng):
     return tiles
 
 
+# PACED TILES
+# As in the front-loaded tiles, modes are placed in beat order, each on the lightest interior
+# destination within four cells. A mode goes to the loaded partition with fewer candidates so far,
+# and only while that partition's words, the prior-mass words and the marker included, stay at
+# most PACED_LEAD ahead of one a beat. The last PACED_QUIET_BEATS beats carry no candidate.
+PACED_SHARE = 1280
+PACED_LEAD = 8
+PACED_QUIET_BEATS = 32
+
+
+def fixed_arrivals():
+    """Prior-mass words and markers that each source beat brings to each partition."""
+    arrivals = [[0] * 4 for _ in range(gm.SOURCE_BEATS)]
+    interior = [0] * 4
+    for beat in range(gm.SOURCE_BEATS):
+        quadrant, x, y = gm.source_cell(beat)
+        if gm.is_interior(x, y):
+            interior[quadrant] += 1
+            if interior[quadrant] % 4 == 0:
+                arrivals[beat][quadrant] += 1
+    for partition in range(4):
+        arrivals[-1][partition] += 1
+    return arrivals
+
+
+def paced(rng, partitions):
+    counts = {}
+    placed = [0] * 4
+    waiting = [0] * 4
+    beats = []
+    aimed = []
+    for beat, arrived in enumerate(fixed_arrivals()):
+        _quadrant, x, y = gm.source_cell(beat)
+        arrived = list(arrived)
+        modes = [(0, 0, 0, 0, 0, 0)] * gm.MODES
+        lanes = rng.sample(range(gm.MODES), gm.MODES) if beat < gm.SOURCE_BEATS - PACED_QUIET_BEATS else []
+        for lane in lanes:
+            # A partition takes one more word only while its waiting and arrived words come to
+            # PACED_LEAD or fewer, so that at most PACED_LEAD + 1 wait before the beat's drain.
+            targets = {}
+            for dy in range(-4, 5):
+                for dx in range(-4, 5):
+                    tx, ty = x + dx, y + dy
+                    if not gm.is_interior(tx, ty):
+                        continue
+                    partition = gm.partition_of(tx, ty)
+                    if (partition in partitions and placed[partition] < PACED_SHARE
+                            and waiting[partition] + arrived[partition] <= PACED_LEAD
+                            and counts.get((tx, ty), 0) < gm.BIN_SLOTS):
+                        targets.setdefault(partition, []).append((counts.get((tx, ty), 0), dx, dy))
+            if not targets:
+                continue
+
+            # Lighter partition, then lightest destination in it
+            lightest = min(placed[partition] for partition in targets)
+            partition = rng.choice([p for p in sorted(targets) if placed[p] == lightest])
+            fewest = min(count for count, _dx, _dy in targets[partition])
+            _count, dx, dy = rng.choice([t for t in targets[partition] if t[0] == fewest])
+            counts[(x + dx, y + dy)] = fewest + 1
+            placed[partition] += 1
+            arrived[partition] += 1
+            aimed.append((beat, lane, partition, gm.cell_index(x + dx, y + dy)))
+            modes[lane] = (rng.randint(60, 255), 256 * dx + rng.randint(-120, 120),
+                           256 * dy + rng.randint(-120, 120),
+                           rng.randint(2, 40), rng.randint(2, 40), rng.randint(-12, 12))
+        waiting = [max(0, waiting[p] + arrived[p] - 1) for p in range(4)]
+        occupied_mass, free_mass = masses(rng, sum(mode[0] for mode in modes))
+        beats.append(raw_record(modes, occupied_mass, free_mass))
+
+    # Every candidate must reach the cell that it was aimed at.
+    words = gm.partition_words(beats, gm.Config(), gm.Counts())
+    landed = sorted((beat, place, partition, word >> 56)
+                    for partition in range(4) for beat, place, word in words[partition] if place < 4)
+    assert landed == sorted(aimed)
+    assert all(placed[p] == (PACED_SHARE if p in partitions else 0) for p in range(4)), placed
+    return beats
+
+
+def case_paced(rng):
+    tiles = []
+    for _ in range(3):
+        tiles.append((paced(rng, (0, 2)), scene_evidence(rng), gm.Config()))
+    for _ in range(3):
+        tiles.append((paced(rng, (0, 3)), scene_evidence(rng), gm.Config()))
+    return tiles
+
+
 CONFIG_SEQUENCE = (
     gm.Config(),
     gm.Config(noise_x=0x30, noise_y=0x00, survival=0x60, gate=0x08, decay=0x40,
@@ -614,6 +701,7 @@ CASES = {
     "ready_level": (case_ready_level, 112),
     "long_run": (case_long_run, 113),
     "front": (case_front, 114),
+    "paced": (case_paced, 115),
 }
 
 # Cases whose bench needs the words that each source beat brings to each partition

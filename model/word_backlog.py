@@ -31,7 +31,7 @@ def peak_backlog(source, config):
 
 def main():
     parser = argparse.ArgumentParser(description="Peak words waiting ahead of the FIFO write ports.")
-    parser.add_argument("names", nargs="*", default=["workload", "front"])
+    parser.add_argument("names", nargs="*", default=["workload", "front", "paced"])
     arguments = parser.parse_args()
     for name in arguments.names:
         generate, seed = make_cases.CASES[name]
