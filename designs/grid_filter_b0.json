@@ -22,7 +22,6 @@
     "build/b0/rtl/grid_filter/candidate_fifo.sv",
     "build/b0/rtl/grid_filter/config_refresh.sv",
     "build/b0/rtl/grid_filter/crossbar.sv",
-    "build/b0/rtl/grid_filter/crossbar_arbiter.sv",
     "build/b0/rtl/grid_filter/crossbar_queue.sv",
     "build/b0/rtl/grid_filter/evidence_dispatch.sv",
     "build/b0/rtl/grid_filter/grid_filter.sv",

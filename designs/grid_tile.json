@@ -39,7 +39,6 @@
       "rtl/grid_filter/candidate_fifo.sv",
       "rtl/grid_filter/config_refresh.sv",
       "rtl/grid_filter/crossbar.sv",
-      "rtl/grid_filter/crossbar_arbiter.sv",
       "rtl/grid_filter/crossbar_queue.sv",
       "rtl/grid_filter/evidence_dispatch.sv",
       "rtl/grid_filter/grid_filter.sv",

@@ -7,7 +7,6 @@ module advection (
   input  logic [231:0]      beat_data,
   output logic              beat_ready,
   output logic              words_valid,
-  output logic [12:0]       words_sequence,
   output logic [3:0]        lane_valid,
   output logic [3:0][1:0]   lane_partition,
   output logic [3:0][63:0]  lane_word,
@@ -22,7 +21,6 @@ module advection (
   logic [1:0]  quadrant;
   logic [4:0]  column;
   logic [4:0]  row;
-  logic [12:0] sequence_count;
   logic        first_beat;
   logic        last_beat;
   logic        take_beat;
@@ -35,10 +33,8 @@ module advection (
       quadrant <= '0;
       column <= '0;
       row <= '0;
-      sequence_count <= '0;
     end else if (take_beat) begin
       quadrant <= quadrant + 1'b1;
-      sequence_count <= sequence_count + 1'b1;
       if (quadrant == 2'd3) begin
         if (column == 5'd19) begin
           column <= '0;
@@ -66,7 +62,6 @@ module advection (
   logic signed [6:0]  stage1_x;
   logic signed [6:0]  stage1_y;
   logic [1:0]         stage1_quadrant;
-  logic [12:0]        stage1_sequence;
   logic               stage1_last;
   logic               stage1_go;
   logic               stage2_free;
@@ -90,7 +85,6 @@ module advection (
       stage1_x <= (quadrant[0] ? 7'sd16 : -7'sd4) + 7'(column);
       stage1_y <= (quadrant[1] ? 7'sd16 : -7'sd4) + 7'(row);
       stage1_quadrant <= quadrant;
-      stage1_sequence <= sequence_count;
       stage1_last <= last_beat;
     end
   end
@@ -156,7 +150,6 @@ module advection (
 
   always_ff @(posedge clk) begin
     if (stage1_go) begin
-      words_sequence <= stage1_sequence;
       lane_valid <= lane_candidate_valid;
       lane_partition <= lane_target;
       lane_word <= lane_candidate;

@@ -6,7 +6,6 @@ module crossbar #(
   input  logic             logic_reset,
   input  logic             scan_en,
   input  logic             words_valid,
-  input  logic [12:0]      words_sequence,
   input  logic [3:0]       lane_valid,
   input  logic [3:0][1:0]  lane_partition,
   input  logic [3:0][63:0] lane_word,
@@ -19,13 +18,10 @@ module crossbar #(
   input  logic [3:0]       out_taken
 );
 
-  logic [3:0][4:0]       push;
-  logic [3:0][4:0]       pop;
-  logic [3:0][4:0]       head_valid;
-  logic [3:0][4:0][76:0] head_entry;
-  logic [3:0][4:0]       full;
   logic [3:0][4:0]       wanted;
-  logic                  blocked;
+  logic [3:0]            fits;
+  logic [4:0][63:0]      place_word;
+  logic                  push;
 
   // LOCKSTEP
   // A beat is written only when every one of its words has room, so the
@@ -40,82 +36,28 @@ module crossbar #(
     end
   end
 
-  assign blocked = |(wanted & full);
-  assign words_ready = !blocked;
-  assign push = (words_valid && !blocked) ? wanted : '0;
+  assign words_ready = &fits;
+  assign push = words_valid && words_ready;
+  assign place_word = {{aux_upper, 7'h00, aux_prior, 8'h00}, lane_word};
 
-  // QUEUES AND OUTPUTS
+  // QUEUES
+  // Each partition's words leave in the order in which they were written, beat by beat and
+  // lane 0 to 3 before the prior mass or marker, which is the order of the reference model.
   for (genvar p = 0; p < 4; p++) begin : g_output
-    for (genvar q = 0; q < 5; q++) begin : g_queue
-      if (q < 4) begin : g_lane
-        crossbar_queue #(
-          .DEPTH(QUEUE_DEPTH),
-          .WIDTH(77)
-        ) u_queue (
-          .clk        (clk),
-          .logic_reset(logic_reset),
-          .scan_en    (scan_en),
-          .push       (push[p][q]),
-          .push_entry ({words_sequence, lane_word[q % 4]}),
-          .pop        (pop[p][q]),
-          .head_valid (head_valid[p][q]),
-          .head_entry (head_entry[p][q]),
-          .full       (full[p][q])
-        );
-      end else begin : g_aux
-        logic [61:0] stored_head;
-
-        crossbar_queue #(
-          .DEPTH(QUEUE_DEPTH),
-          .WIDTH(62)
-        ) u_queue (
-          .clk        (clk),
-          .logic_reset(logic_reset),
-          .scan_en    (scan_en),
-          .push       (push[p][q]),
-          .push_entry ({words_sequence, aux_upper, aux_prior}),
-          .pop        (pop[p][q]),
-          .head_valid (head_valid[p][q]),
-          .head_entry (stored_head),
-          .full       (full[p][q])
-        );
-
-        assign head_entry[p][q] = {stored_head[61:1], 7'h00, stored_head[0], 8'h00};
-      end
-    end
-
-    crossbar_arbiter u_arbiter (
+    crossbar_queue #(
+      .BANK_DEPTH(QUEUE_DEPTH)
+    ) u_queue (
       .clk        (clk),
       .logic_reset(logic_reset),
-      .head_valid (head_valid[p]),
-      .head_entry (head_entry[p]),
-      .pop        (pop[p]),
+      .scan_en    (scan_en),
+      .push       (push),
+      .push_valid (wanted[p]),
+      .push_word  (place_word),
+      .push_fits  (fits[p]),
       .out_valid  (out_valid[p]),
       .out_word   (out_word[p]),
       .out_taken  (out_taken[p])
     );
-  end
-
-  // SEQUENCE SPAN
-  // The assertions wait for the first reset, since until then the flops hold their power-up state.
-  logic reset_seen;
-
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    reset_seen <= reset_seen || logic_reset;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_seen && !logic_reset && words_valid) begin
-      for (int p = 0; p < 4; p++) begin
-        for (int q = 0; q < 5; q++) begin
-          if (head_valid[p][q]) begin
-            assert (13'(words_sequence - head_entry[p][q][76:64]) < 13'd4096);
-          end
-        end
-      end
-    end
   end
 
 endmodule

@@ -1,103 +1,203 @@
-// One crossbar queue of sequence-numbered partition words, with its head in a register.
+// One partition's crossbar queue: up to five words a beat in, one word a cycle out, in order.
 module crossbar_queue #(
-  parameter int DEPTH = 4,
-  parameter int WIDTH = 77
+  parameter int BANK_DEPTH = 4
 ) (
-  input  logic        clk,
-  input  logic        logic_reset,
-  input  logic        scan_en,
-  input  logic        push,
-  input  logic [WIDTH-1:0] push_entry,
-  input  logic        pop,
-  output logic        head_valid,
-  output logic [WIDTH-1:0] head_entry,
-  output logic        full
+  input  logic             clk,
+  input  logic             logic_reset,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [4:0]       push_valid,  // lanes 0 to 3, then prior mass or marker
+  input  logic [4:0][63:0] push_word,
+  output logic             push_fits,
+  output logic             out_valid,
+  output logic [63:0]      out_word,
+  input  logic             out_taken
 );
 
-  // The head is a register so that the arbiter compares register outputs.
-  // The other DEPTH - 1 entries form a ring behind it.
-  localparam int RING = DEPTH - 1;
-  localparam int POINTER_BITS = (RING > 1) ? $clog2(RING) : 1;
+  // Word k of the partition's stream goes to bank k mod 5, so the words of one beat land in
+  // different banks and any 20 waiting words fill each bank to exactly four. The queue then
+  // takes a beat whenever 20 entries in all have room for it, however its words spread over
+  // the lanes.
+  localparam int BANKS = 5;
+  localparam int ENTRIES = BANKS * BANK_DEPTH;
+  localparam int POINTER_BITS = (BANK_DEPTH > 1) ? $clog2(BANK_DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   ring_count;
-  logic [RING-1:0][WIDTH-1:0]   ring;
-  logic                    ring_empty;
-  logic                    to_head;
-  logic                    to_ring;
-  logic                    from_ring;
-  logic                    head_load;
+  logic [BANKS-1:0]                    write_bank;  // one-hot
+  logic [BANKS-1:0]                    read_bank;   // one-hot
+  logic [BANKS-1:0][POINTER_BITS-1:0]  write_pointer;
+  logic [BANKS-1:0][POINTER_BITS-1:0]  read_pointer;
+  logic [COUNT_BITS-1:0]               count;
+  logic [BANKS:1]                      room;        // room[k]: k entries or more are free
+  logic                                filled;
 
-  function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
-    next_pointer = (pointer == POINTER_BITS'(RING - 1)) ? '0 : pointer + 1'b1;
+  function automatic logic [BANKS-1:0] rotate(input logic [BANKS-1:0] bank, input int steps);
+    rotate = bank;
+    for (int i = 0; i < steps; i++) begin
+      rotate = {rotate[BANKS-2:0], rotate[BANKS-1]};
+    end
   endfunction
 
-  // ROUTING
-  // A word goes straight to the head when the head is free after this
-  // edge and nothing older waits in the ring.
-  assign ring_empty = (ring_count == 0);
-  assign from_ring = pop && !ring_empty;
-  assign to_head = push && ring_empty && (!head_valid || pop);
-  assign to_ring = push && !to_head;
-  assign head_load = from_ring || to_head;
-  assign full = head_valid && (ring_count == (POINTER_BITS + 1)'(RING));
+  function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
+    next_pointer = (pointer == POINTER_BITS'(BANK_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // PLACES TO BANKS
+  logic [4:0][2:0]           rank;      // words ahead of each place in this beat
+  logic [2:0]                words;
+  logic [4:0][BANKS-1:0]     target;
+  logic [BANKS-1:0][4:0]     select;
+  logic [BANKS-1:0]          bank_push;
+  logic [BANKS-1:0][63:0]    bank_word;
+  logic [BANKS-1:0]          written_bank;
+
+  always_comb begin
+    words = '0;
+    for (int s = 0; s < 5; s++) begin
+      rank[s] = words;
+      words = words + {2'b00, push_valid[s]};
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 5; s++) begin
+      target[s] = '0;
+      for (int r = 0; r < 5; r++) begin
+        if (rank[s] == 3'(r)) begin
+          target[s] = rotate(write_bank, r);
+        end
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < 5; s++) begin
+        select[b][s] = push_valid[s] && target[s][b];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_push[b] = push && (|select[b]);
+      bank_word[b] = '0;
+      for (int s = 0; s < 5; s++) begin
+        if (select[b][s]) begin
+          bank_word[b] = bank_word[b] | push_word[s];
+        end
+      end
+    end
+    written_bank = '0;
+    for (int r = 0; r <= 5; r++) begin
+      if (words == 3'(r)) begin
+        written_bank = rotate(write_bank, r);
+      end
+    end
+  end
+
+  // ROOM
+  // push_fits reads registered room flags, so the source's ready sees only the beat's own
+  // word count on top of them.
+  always_comb begin
+    push_fits = 1'b1;
+    for (int k = 1; k <= BANKS; k++) begin
+      if (words >= 3'(k) && !room[k]) begin
+        push_fits = 1'b0;
+      end
+    end
+  end
+
+  // BANKS
+  logic [BANKS-1:0][BANK_DEPTH-1:0][63:0] entry;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar e = 0; e < BANK_DEPTH; e++) begin : g_entry
+      logic        entry_clock;
+      logic [63:0] stored;
+
+      clock_gate u_gate (
+        .clk    (clk),
+        .enable (bank_push[b] && (write_pointer[b] == POINTER_BITS'(e))),
+        .scan_en(scan_en),
+        .gclk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        stored <= bank_word[b];
+      end
+
+      assign entry[b][e] = stored;
+    end
+  end
+
+  // HEAD AND OUTPUT REGISTER
+  logic        out_free;
+  logic        pop;
+  logic [63:0] head_word;
+  logic [COUNT_BITS-1:0] count_next;
+
+  assign out_free = !out_valid || out_taken;
+  assign pop = out_free && filled;
+
+  always_comb begin
+    head_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (read_bank[b]) begin
+        head_word = head_word | entry[b][read_pointer[b]];
+      end
+    end
+  end
+
+  always_comb begin
+    count_next = count;
+    if (push) begin
+      count_next = count_next + COUNT_BITS'(words);
+    end
+    if (pop) begin
+      count_next = count_next - 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      head_valid <= 1'b0;
+      write_bank <= BANKS'(1);
+      read_bank <= BANKS'(1);
       write_pointer <= '0;
       read_pointer <= '0;
-      ring_count <= '0;
+      count <= '0;
+      room <= '1;
+      filled <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      if (head_load) begin
-        head_valid <= 1'b1;
-      end else if (pop) begin
-        head_valid <= 1'b0;
+      if (push) begin
+        write_bank <= written_bank;
+        for (int b = 0; b < BANKS; b++) begin
+          if (bank_push[b]) begin
+            write_pointer[b] <= next_pointer(write_pointer[b]);
+          end
+        end
       end
-      if (to_ring) begin
-        write_pointer <= next_pointer(write_pointer);
+      if (pop) begin
+        read_bank <= rotate(read_bank, 1);
+        for (int b = 0; b < BANKS; b++) begin
+          if (read_bank[b]) begin
+            read_pointer[b] <= next_pointer(read_pointer[b]);
+          end
+        end
       end
-      if (from_ring) begin
-        read_pointer <= next_pointer(read_pointer);
+      count <= count_next;
+      for (int k = 1; k <= BANKS; k++) begin
+        room[k] <= (count_next <= COUNT_BITS'(ENTRIES - k));
       end
-      if (to_ring && !from_ring) begin
-        ring_count <= ring_count + 1'b1;
-      end else if (from_ring && !to_ring) begin
-        ring_count <= ring_count - 1'b1;
+      filled <= (count_next != '0);
+      if (out_free) begin
+        out_valid <= filled;
       end
     end
   end
 
-  // HEAD
-  // The head loads in most busy cycles and its enable comes late from the
-  // arbiter, so it has no clock gate.
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_entry <= from_ring ? ring[read_pointer] : push_entry;
+    if (pop) begin
+      out_word <= head_word;
     end
-  end
-
-  // RING
-  // Every push also writes the ring entry under the write pointer, which
-  // only advances when the word stays in the ring. This keeps the clock
-  // gate enable clear of the arbiter.
-  for (genvar e = 0; e < RING; e++) begin : g_entry
-    logic        entry_clock;
-    logic [WIDTH-1:0] entry;
-
-    clock_gate u_gate (
-      .clk    (clk),
-      .enable (push && (write_pointer == POINTER_BITS'(e))),
-      .scan_en(scan_en),
-      .gclk   (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entry <= push_entry;
-    end
-
-    assign ring[e] = entry;
   end
 
   // The assertions wait for the first reset, since until then the flops hold their power-up state.
@@ -111,8 +211,9 @@ module crossbar_queue #(
 
   always_ff @(posedge clk) begin
     if (reset_seen && !logic_reset) begin
-      assert (!(push && full));
-      assert (!(pop && !head_valid));
+      assert (!(push && !push_fits));
+      assert (count <= COUNT_BITS'(ENTRIES));
+      assert (filled == (count != '0));
     end
   end
 

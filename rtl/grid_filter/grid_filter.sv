@@ -118,7 +118,6 @@ module grid_filter #(
   logic [231:0]     beat_data;
   logic             beat_ready;
   logic             words_valid;
-  logic [12:0]      words_sequence;
   logic [3:0]       lane_valid;
   logic [3:0][1:0]  lane_partition;
   logic [3:0][63:0] lane_word;
@@ -150,7 +149,6 @@ module grid_filter #(
     .beat_data     (beat_data),
     .beat_ready    (beat_ready),
     .words_valid   (words_valid),
-    .words_sequence(words_sequence),
     .lane_valid    (lane_valid),
     .lane_partition(lane_partition),
     .lane_word     (lane_word),
@@ -176,7 +174,6 @@ module grid_filter #(
     .logic_reset   (core_reset),
     .scan_en       (scan_en),
     .words_valid   (words_valid),
-    .words_sequence(words_sequence),
     .lane_valid    (lane_valid),
     .lane_partition(lane_partition),
     .lane_word     (lane_word),
