@@ -494,6 +494,9 @@ def sanitize(text):
 # took the QN of g_fifo[1].u_fifo.count[7] (SDFHx1) from 93 to 156 ps.
 # SLACK_MARGIN_PS: a net is read only where its driver's setup slack covers that added delay and
 # this margin, unless no net with the function does, since the other loads slow down too.
+# A leaf that several gates of the cone read costs that many spare loads. Counted as one, the
+# top's B0 hung five spares on the QN of u_core_reset.logic_reset (SDFHx1) and missed setup by
+# 107 ps on every register that the reset reaches.
 SPARE_LOAD_PS = 60.0
 SLACK_MARGIN_PS = 20.0
 CANDIDATE_TRIES = 8
@@ -508,7 +511,7 @@ def drive_strength(design, source):
     return strength * (1.2 if master.endswith("_L") else 1.0)
 
 
-def leaf_rank(design, net, source, arrivals):
+def leaf_rank(design, net, source, arrivals, readers=1):
     drive = drive_strength(design, source)
     loads = len(design.loads.get(net, []))
     if arrivals is None:
@@ -517,7 +520,7 @@ def leaf_rank(design, net, source, arrivals):
     if timing is None:
         return (1, 1, 0.0, -drive, loads, net)
     arrival, slack = timing
-    added = SPARE_LOAD_PS / max(drive, 1.0)
+    added = SPARE_LOAD_PS * readers / max(drive, 1.0)
     return (0, int(slack < added + SLACK_MARGIN_PS), arrival + added, -drive, loads, net)
 
 
@@ -535,10 +538,17 @@ def find_patch(old, new, points, arrivals=None):
         groups[value].append((rank, net, False))
         groups[~value & MASK].append((rank, net, True))
 
+    def choose(net, ranked):
+        for _, old_net, inverted in ranked[:CANDIDATE_TRIES]:
+            equal, exact = new.same(net, old, old_net, inverted)
+            if equal:
+                return ("net", old_net, inverted), exact
+        return None, False
+
     gates = {}
     leaves = {}
+    exactness = {}
     candidates = {}
-    estimated = 0
     pending = [net for net in points.values()]
     while pending:
         net = pending.pop()
@@ -549,22 +559,34 @@ def find_patch(old, new, points, arrivals=None):
             leaves[net] = ("constant", value == MASK)
             continue
         if value in groups and net not in points.values():
-            found = False
-            for _, old_net, inverted in sorted(groups[value])[:CANDIDATE_TRIES]:
-                equal, exact = new.same(net, old, old_net, inverted)
-                if equal:
-                    leaves[net] = ("net", old_net, inverted)
-                    candidates[net] = [other for _, other, _ in groups[value]]
-                    estimated += not exact
-                    found = True
-                    break
-            if found:
+            leaf, exact = choose(net, sorted(groups[value]))
+            if leaf is not None:
+                leaves[net] = leaf
+                exactness[net] = exact
+                candidates[net] = [other for _, other, _ in groups[value]]
                 continue
         source = new.driver.get(net)
         if source is None or source[0] == "port" or new.kind(source[0]) != "logic":
             raise ValueError(f"net {net} of the new design has no counterpart in the old one")
         gates[net] = source
         pending.extend(new.inputs[source[0]].values())
+
+    # READERS OF EACH LEAF
+    # The cone is known only once every leaf is found, so leaves that several gates read are
+    # chosen again with their spare loads counted.
+    if arrivals is not None:
+        readers = defaultdict(int)
+        for source in gates.values():
+            for input_net in new.inputs[source[0]].values():
+                readers[input_net] += 1
+        for net in [net for net, leaf in leaves.items() if leaf[0] == "net" and readers[net] > 1]:
+            ranked = sorted((leaf_rank(old, old_net, old.driver[old_net], arrivals, readers[net]), old_net, inverted)
+                            for _, old_net, inverted in groups[new.signature(net)])
+            leaf, exact = choose(net, ranked)
+            if leaf is not None:
+                leaves[net] = leaf
+                exactness[net] = exact
+    estimated = sum(not exact for exact in exactness.values())
     return gates, leaves, estimated, candidates
 
 
