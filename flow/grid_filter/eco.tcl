@@ -43,12 +43,12 @@ for {set eco_round 1} {$eco_round <= 4} {incr eco_round} {
   global_route -start_incremental
 
   # USEFUL SKEW AT CAPTURE REGISTERS
-  # The bits of one crossbar queue head lie up to 165 um apart in the spine and hang on leaves that
-  # the tree reaches 10 ps apart, so the compare that shifts a queue misses setup from a late leaf
-  # into an early one by what sizing cannot win back. A register that ends such a path within the
-  # skew target takes its clock through a buffer of its own leaf, if the paths that it launches keep
-  # 40 ps of setup and its data inputs 20 ps of hold, since the buffer delays it by about 25 ps at
-  # the slow corner and 12 ps at the fast one. Port registers are left to the step below.
+  # Registers of one unit can lie over 100 um apart in the spine, on leaves that the tree reaches
+  # 10 ps apart, so a path from a late leaf into an early one can miss setup by what sizing cannot
+  # win back. A register that ends such a path within the skew target takes its clock through a
+  # buffer of its own leaf, if the paths that it launches keep 40 ps of setup and its data inputs
+  # 20 ps of hold, since the buffer delays it by about 25 ps at the slow corner and 12 ps at the
+  # fast one. Port registers are left to the step below.
   proc worst_pin_slack {pins property} {
     set worst ""
     foreach pin $pins {

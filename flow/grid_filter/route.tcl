@@ -48,9 +48,9 @@ global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage repair
-# The top misses setup by 30 to 90 ps on global routes, mostly from clock skew between leaves of
-# one crossbar output, and is routed anyway, so that its wiring and its sign-off figures are
-# known. The limit stops only a run that is far off.
+# A top that misses setup on global routes is routed anyway, so that its wiring and its sign-off
+# figures are known, and the ECO stage takes up what is left. The limit stops only a run that is
+# far off.
 require_setup_within 150
 
 # DETAILED ROUTE
