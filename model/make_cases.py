@@ -249,9 +249,9 @@ def case_skewed(rng):
 
 
 def case_backlog(rng):
-    # Modes a loaded cell carries, by x mod 16. The light cells 8 to 10 let the lane
-    # queues drain while the beats keep coming, so the prior-mass word of x mod 16 = 11
-    # reaches its queue while the word of x mod 16 = 7 still waits behind full lanes.
+    # Modes a loaded cell carries, by x mod 16. The light cells 8 to 10 keep the source
+    # running while the partition's queue drains, so the prior-mass word of x mod 16 = 11
+    # arrives while the word of x mod 16 = 7 still waits behind older lane words.
     modes_along_row = [4] * 8 + [0, 2, 1, 4] + [4] * 4
 
     def cell(x, y):
