@@ -32,11 +32,10 @@ First review of the plan
      - An order key of the beat number within a super-tile lets beat 3 of
        tile N+1 overtake beat 1,596 of tile N held in a stalled queue.
      - high
-     - Every queue entry carries a free-running 13-bit beat sequence number,
-       compared modulo 2^13, with an assertion that the waiting span stays
-       below 4,096.
-     - ``+test=stalls`` (result ready held low across a tile boundary),
-       crossbar span assertion
+     - Each partition's words pass through one crossbar queue in the order
+       in which they were written, so no word can overtake an older one of
+       its partition and no order key is needed.
+     - ``+test=stalls`` (result ready held low across a tile boundary)
    * - 3
      - Lanes stalling one at a time write mode 1 of a beat before mode 0
        when both land in one cell, so the merge order differs from the
@@ -302,8 +301,8 @@ Found in verification
        tile whose candidates come in its early beats sends a partition more
        than one word a cycle for hundreds of cycles, and the source stops
        once 20 words wait. Front-loaded tiles at 2.44 candidates a
-       destination, or 3.9 in two partitions, take 1,864 cycles a super-tile
-       against 1,600 (run 165).
+       destination, or 3.9 in two partitions, take 1,845 cycles a super-tile
+       against 1,600 (run 201).
      - high
      - None within the requirements. An unlimited store ahead of the write
        ports would hold up to 322 words of one partition and 553 of all
@@ -322,6 +321,20 @@ Found in verification
        6.5 ps short at 65.74% (record tile_area).
      - ``make check-grid_tile``; run 167 shows the check failing on the
        release 1.4 partition
+   * - 16
+     - Each lane had its own queue of four entries to each partition, and a
+       beat stopped once one queue that it needed was full. A partition then
+       absorbed only four words that came through one lane, however empty
+       its other queues were. Two partitions at 1,345 words each, never more
+       than 8 words ahead of one a beat, took 1,604 cycles a super-tile
+       (run 200).
+     - high
+     - One queue of 20 entries for each partition, in five banks of four
+       that take the words of a beat in turn, so any 20 words fit whatever
+       lanes they come through. The same loads take 1,600 cycles, and
+       front-loaded tiles 1,845 (run 201).
+     - ``+test=survival`` (case paced, ``FIGURE paced_supertile_cycles``),
+       ``+test=converge_one`` (case front)
 
 Review of release 1.3 and the speed grade's plan
 ------------------------------------------------

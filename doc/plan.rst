@@ -147,10 +147,10 @@ occupancy.
 Order of the words
 ~~~~~~~~~~~~~~~~~~
 
-Each word has the sequence number of the source beat that made it and a
-place within the beat: candidates of lanes 0 to 3, then the prior-mass word,
-then the end-of-tile marker. Each partition receives its words in that
-order, under any stall and across super-tile boundaries. The end-of-tile
+Each word belongs to the source beat that made it and has a place within
+the beat: candidates of lanes 0 to 3, then the prior-mass word, then the
+end-of-tile marker. Each partition receives its words in beat order and, within
+a beat, in that order, under any stall and across super-tile boundaries. The end-of-tile
 marker follows the last source beat of the super-tile and goes to all four
 partitions.
 
@@ -346,12 +346,17 @@ reads, and the read returns that are already in flight wait in the fabric's
 own buffer until ready rises again. The B0 threshold of 12 allows for a read
 return four beats deeper.
 
-Each partition's words pass through five crossbar queues of four entries
-(one for each advection lane and one for prior-mass words and markers) in
-front of the FIFO's single write port. Along an interior row in which every
-cell carries four modes that stay in their own partition, a partition gets
-17 words in 16 cycles, so about four words build up over a 16-cell row. The
-queues hold 20.
+Each partition's words pass through one crossbar queue of 20 entries in
+front of the FIFO's single write port. The queue takes up to five words a
+beat (one from each advection lane and a prior-mass word or marker) and gives
+one a cycle, in the order in which they were written. Its entries form five
+banks of four, and word k of the partition goes to bank k mod 5, so the words
+of a beat go to different banks and any 20 waiting words fill every bank
+exactly. A beat is taken only when the queue of every partition that it
+reaches has room for all of its words there, however they spread over the
+lanes. Along an interior row in which every cell carries four modes that stay
+in their own partition, a partition gets 17 words in 16 cycles, so about four
+words build up over a 16-cell row.
 
 ``evd_ready`` is low when the evidence skid buffer is full. A partition takes
 the evidence of at most two super-tiles: the one being merged and the next.
@@ -430,27 +435,29 @@ condition below.
 
 The 1,600 cycles also depend on the order in which the candidates come
 within the tile. A partition takes words from the beats of all four
-quadrant windows, so it can receive up to four words a cycle. Words beyond
-one a cycle wait in its crossbar queues, which hold 20, and once a queue
-that a beat needs is full the source stops. A super-tile keeps the source
-at full rate only while, for every run of source beats, each partition
-receives at most one word a beat of the run plus about 20. The stated
-workload meets this (1,600 cycles), but a tile whose load comes in its early
-beats does not, even at fewer than five candidates a destination. In the
-bench case front, with 2.44 candidates a destination over the whole tile or
-3.9 in two partitions, all in the first 640 to 700 beats, a super-tile takes
-1,864 cycles (run 165).
+quadrant windows, so it can receive up to five words a beat. Words beyond
+one a cycle wait in its crossbar queue, and the source stops for a beat whose
+words do not fit. A super-tile keeps the source at full rate while, for every
+run of source beats, each partition receives at most one word a beat of the
+run plus 18, counting prior-mass words and the marker. In the bench case
+paced, two partitions take 1,345 words each and never get more than 8 ahead,
+and a super-tile takes 1,600 cycles. The same kind of load held to 14 and 18
+ahead also takes 1,600 cycles, and held to 19, 20 and 22 ahead 1,602, 1,604
+and 1,607 (run 201). The stated workload meets the condition (1,600 cycles), but a tile
+whose load comes in its early beats does not, even at fewer than five
+candidates a destination. In the bench case front, with 2.44 candidates a
+destination over the whole tile or 3.9 in two partitions, all in the first
+640 to 700 beats, the source takes 1,845 cycles a super-tile (run 201).
 
 No buffering within the requirements closes this. With one word a cycle out
-of each partition's queues, a store without limit ahead of the write port
+of each partition's queue, a store without limit ahead of the write port
 would hold at most 107 words of one partition in the first front tiles and
 322 in the others, 553 words in all four at once (``make word-backlog``,
 run 166). The four FIFOs hold 512 words in all and take one word a cycle
-each, so they cannot stand in for that store, and 300 queue entries of 77
-bits would take about 6,700 um2 of flip-flops, where the top has 300 um2
-left under its utilization target. Lane queues of 8, 16 and 32 entries give
-1,824, 1,792 and 1,744 cycles in the same case (run 166). Super-tiles whose
-load comes early are a known limit.
+each, so they cannot stand in for that store, and 300 more queue entries of
+64 bits would take about 7,000 um2 of scan flip-flops, where the top has
+about 1,000 um2 left under its utilization target (run 201). Super-tiles
+whose load comes early are a known limit.
 
 A merge lane takes one candidate step a cycle and gives each cell eight
 steps, empty slots included, so two lanes take 256 x 8 / 2 = 1,024 cycles a
