@@ -124,12 +124,12 @@ the own check:
 ===========================  =====  ======  ======  ====================================
 drop                         share  VDD     VSS     run
 ===========================  =====  ======  ======  ====================================
-grid_tile, inside            0.6%   0.40%   0.38%   run 195 (sign-off)
-grid_filter, sign-off check  2.4%   2.07%   1.86%   run 196 (sign-off, partitions at
+grid_tile, inside            0.6%   0.40%   0.38%   run 209 (sign-off)
+grid_filter, sign-off check  2.4%   2.07%   1.86%   run 210 (sign-off, partitions at
                                                     their pins' midpoints)
-grid_filter, at the          2.4%   0.83%   0.70%   run 194 (own check, partitions by
+grid_filter, at the          2.4%   0.83%   0.70%   run 208 (own check, partitions by
 partition pins                                      their current maps)
-grid_filter, top cells       2.4%   1.44%   1.56%   run 194 (own check)
+grid_filter, top cells       2.4%   1.25%   1.36%   run 208 (own check)
 ===========================  =====  ======  ======  ====================================
 
 The sign-off check loads each partition at the midpoints of its M6 pins,
@@ -140,8 +140,8 @@ partition's current spread over its M6-M7 crossings by the partition's own
 current map and the top's cells loaded by the top's sign-off power map
 (record top_ir_pins).
 
-Power on the workload is 126.2 mW for one partition (run 195) and
-559.5 mW for the block (run 196).
+Power on the workload is 126.2 mW for one partition (run 209) and
+555.6 mW for the block (run 210).
 Both take the SRAMs at the specification's per-macro figures, so they are
 estimates.
 
@@ -165,7 +165,7 @@ Each port budget counts from the mean clock arrival at the port registers,
 so the chip sees the block's clock insertion delay in the timing views
 rather than in the budgets. The insertion delays below were measured with
 ``make clock-report-grid_tile clock-report-grid_filter`` on the final
-databases and parasitics of release 1.5 (run 194). Port registers are the
+databases and parasitics of release 1.6 (run 208). Port registers are the
 registers behind the ports, and their spread is the widest distance from the
 mean, against a limit of 41.7 ps.
 
@@ -175,19 +175,19 @@ tree                           slow: min, mean, max    fast: min, mean, max    p
 =============================  ======================  ======================  =================
 partition ``clk_core``,        302.7, 340.7, 390.1     170.8, 198.8, 226.8     426 within 12.3,
 26,212 registers                                                               10.7
-top ``clk_core``,              430.0, 507.8, 592.2     263.4, 313.3, 371.0     846 within 15.9,
-11,174 registers                                                               17.6
-top ``pclk``, 280 registers    440.6, 483.7, 518.3     257.1, 282.6, 302.7     108 within 11.6,
-                                                                               8.2
+top ``clk_core``,              471.4, 547.4, 627.0     279.5, 324.6, 367.8     844 within 10.9,
+10,328 registers                                                               10.8
+top ``pclk``, 280 registers    493.5, 535.6, 580.9     291.0, 319.1, 345.9     108 within 8.0,
+                                                                               7.6
 =============================  ======================  ======================  =================
 
 The top's ``clk_core`` row counts the top's own registers. Its tree is
 balanced against the partitions' insertion delay: at the slow corner the
-clock reaches the four partition pins at 166 to 201 ps, and the partitions'
-registers at 464 to 550 ps, with their means 5.5 ps ahead to 3.9 ps behind
-the top's registers (4.6 to 13.9 ps ahead at the fast corner). The sign-off
-command's port skew check reads 18.7 ps on the top (run 196) and 12.1 ps on
-the partition (run 195), against 41.7 ps.
+clock reaches the four partition pins at 198 to 227 ps, and the partitions'
+registers at 495 to 577 ps, with their means 10.9 to 12.1 ps ahead of the
+top's registers (3.6 to 4.6 ps ahead at the fast corner). The sign-off
+command's port skew check reads 12.2 ps on the top (run 210) and 12.1 ps on
+the partition (run 209), against 41.7 ps.
 
 ``rst_core_n`` and ``rst_apb_n`` are active low and asynchronous at the
 pins. Each is sampled by a two-stage synchronizer in its own domain and must
@@ -307,23 +307,24 @@ whose extraction was refused keeps any SPEF of an earlier layout, so these
 views read the stage's log and fail when it records a refusal, rather than
 take the older file.
 
-At release 1.5, ``make views`` wrote every view of A0 and B0 at both
+At release 1.6, ``make views`` wrote every view of A0 and B0 at both
 levels (GDS, LEF, netlist, the ``func`` and ``shift`` SDC, and SPEF and
-Liberty at the slow, typical and fast corners) in 56 s, in the release clone
-after its ``make signoff`` (run 199). The partition's models have 412 pins
+Liberty at the slow, typical and fast corners) in 75 s, in the release clone
+after its ``make signoff`` (run 213). The partition's models have 412 pins
 and the top's 701. The top's three timing models warn that exceptions given
 with ``-through`` or ``-to`` are left out of the model.
 
 Sign-off state
 --------------
 
-At release 1.5 (commit eeb3e19, ``make signoff`` from a fresh clone, runs
-194 to 198) the partition ends SIGNOFF PASS at A0 (run 195) and B0 (run
-197), and the top SIGNOFF OPEN at A0 (run 196) and B0 (run 198), on the
+At release 1.6 (commit daa6ee2, ``make signoff`` from a fresh clone, runs
+208 to 212) the partition ends SIGNOFF PASS at A0 (run 209) and B0 (run
+211), and the top SIGNOFF OPEN at A0 (run 210) and B0 (run 212), on the
 throughput of front-loaded super-tiles alone. The partition's final
 utilization, 62.35% against 62%, is the other listed miss, so the block is
 not signed off. The A0 and B0 DEF and GDS of both levels equal
-``release/layouts.sha256``, unchanged from release 1.4. ``signoff/pending``
+``release/layouts.sha256``. The top's A0 and B0 and the partition's B0 are
+new at this release, and the partition's A0 is that of release 1.5. ``signoff/pending``
 gives each miss with its figure and cause. What the block still needs from outside:
 
 * The fabric adapter's owner has not accepted the pin order.

@@ -210,6 +210,20 @@ run    level        stage reached        WNS       TNS        hold    overflow  
 197    grid_tile    sign-off (B0)        +20.1     0          +13.3   0         0       15,866      `signoff_1_5.rst`_
 198    grid_filter  sign-off (B0)        +7.0      .          +3.8    0         0       7,268       `signoff_1_5.rst`_
 199    both         views                .         .          .       .         .       .           `signoff_1_5.rst`_
+200    grid_filter  bench (RTL)          .         .          .       .         .       .           `lane_queues.rst`_
+201    grid_filter  final                +17.4     0          +6.4    .         0       .           `lane_queues.rst`_
+202    grid_filter  B0 (first patch)     -107.5    -7,267     +6.4    .         .       .           `lane_queues.rst`_
+203    both         B0                   +16.9     0          +6.4    .         .       .           `lane_queues.rst`_
+204    grid_filter  sign-off (whole)     +20.9     .          +5.1    0         0       6,525       `lane_queues.rst`_
+205    both         CI (fresh clone)     .         .          .       .         .       .           `signoff_1_6.rst`_
+206    both         CI (fresh clone)     .         .          .       .         .       .           `signoff_1_6.rst`_
+207    both         B0 leaf delay        .         .          .       .         .       .           `signoff_1_6.rst`_
+208    both         final (A0, B0)       +17.4     0          +6.4    .         0       .           `signoff_1_6.rst`_
+209    grid_tile    sign-off (whole)     +20.2     0          +13.3   0         0       15,866      `signoff_1_6.rst`_
+210    grid_filter  sign-off (whole)     +20.9     .          +5.1    0         0       6,525       `signoff_1_6.rst`_
+211    grid_tile    sign-off (B0)        +20.1     0          +13.3   0         0       15,866      `signoff_1_6.rst`_
+212    grid_filter  sign-off (B0)        +20.5     .          +5.1    0         0       6,525       `signoff_1_6.rst`_
+213    both         views                .         .          .       .         .       .           `signoff_1_6.rst`_
 =====  ===========  ===================  ========  =========  ======  ========  ======  ==========  ===========================
 
 Run 1 is the trial before this flow's clock stage: hold repair inserted 12,747 buffers on scan
@@ -266,7 +280,15 @@ testbench, and run 166 the queue depth trials and ``make word-backlog``. Run 167
 final database, run 192 the whole sign-off of run 190's partition and run 191 the top built on its
 views. Runs 193 to 199 are the release 1.5 run of commit eeb3e19 from a fresh clone
 (``make signoff``, CI beside it, ``make views`` after it); run 194's figures are the top's flow
-figures.
+figures. Run 200 is the sign-off's bench check on the RTL of release 1.5 with the
+testbench that adds the case paced, and run 201 the new crossbar's bench check, the paced lead
+probes and the top's layout flow. Runs 202 and 203 are the top's B0 before and after the patch
+counted a leaf's readers (203 gives the top's figures; the partition's B0 read +11.2 ps). Run 204
+is the top's whole sign-off on those layouts in a folder of its own. Run 205 is ``make ci`` of
+commit 498646b, which failed the four-state reset check, and run 206 that of the release commit.
+Run 207 is ``make b0-leaf-delay`` on layouts equal to the release's. Runs 208 to 213 are the
+release 1.6 run of commit daa6ee2 from a fresh clone (``make signoff``, ``make views`` after it);
+run 208's figures are the top's flow figures.
 
 .. _tile_scan_hold.rst: tile_scan_hold.rst
 .. _tile_signoff_timing.rst: tile_signoff_timing.rst
@@ -291,3 +313,5 @@ figures.
 .. _front_throughput.rst: front_throughput.rst
 .. _tile_area.rst: tile_area.rst
 .. _signoff_1_5.rst: signoff_1_5.rst
+.. _lane_queues.rst: lane_queues.rst
+.. _signoff_1_6.rst: signoff_1_6.rst

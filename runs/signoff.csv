@@ -2,45 +2,48 @@ name,figure,value
 grid_filter,bench_candidates_per_cell,5.06
 grid_filter,bench_converge_one_cycles,2112
 grid_filter,bench_fabric_held_beats,0
-grid_filter,bench_front_supertile_cycles,1864
+grid_filter,bench_front_supertile_cycles,1845
+grid_filter,bench_paced_supertile_cycles,1600
 grid_filter,bench_skewed_cycles,2240
 grid_filter,bench_supertile_cycles,1600
-grid_filter,cell_area_um2,7268.23
+grid_filter,cell_area_um2,6525.24
 grid_filter,core_area_um2,181262
 grid_filter,die_area_um2,183218
 grid_filter,excepted_endpoints,344
 grid_filter,exceptions,10
-grid_filter,hold_slack_ns,0.003821
+grid_filter,hold_slack_ns,0.005148
 grid_filter,max_delays_ns,0.8333
 grid_filter,period_ns,0.8333
-grid_filter,power_mw,559.51
-grid_filter,setup_slack_ns,0.004818
-grid_filter,synth_cells,30232
-grid_filter,timed_endpoints,48030
-grid_filter,wire_length_um,548794
+grid_filter,power_mw,555.571
+grid_filter,setup_slack_ns,0.020935
+grid_filter,synth_cells,27182
+grid_filter,timed_endpoints,44708
+grid_filter,wire_length_um,467834
 grid_filter_b0,bench_candidates_per_cell,5.06
 grid_filter_b0,bench_converge_one_cycles,2112
 grid_filter_b0,bench_fabric_held_beats,0
-grid_filter_b0,bench_front_supertile_cycles,1864
+grid_filter_b0,bench_front_supertile_cycles,1845
+grid_filter_b0,bench_paced_supertile_cycles,1600
 grid_filter_b0,bench_skewed_cycles,2240
 grid_filter_b0,bench_supertile_cycles,1600
-grid_filter_b0,cell_area_um2,7268.23
+grid_filter_b0,cell_area_um2,6525.24
 grid_filter_b0,core_area_um2,181262
 grid_filter_b0,die_area_um2,183218
 grid_filter_b0,excepted_endpoints,344
 grid_filter_b0,exceptions,10
-grid_filter_b0,hold_slack_ns,0.003832
+grid_filter_b0,hold_slack_ns,0.005148
 grid_filter_b0,max_delays_ns,0.8333
 grid_filter_b0,period_ns,0.8333
-grid_filter_b0,power_mw,559.581
-grid_filter_b0,setup_slack_ns,0.006961
-grid_filter_b0,synth_cells,30461
-grid_filter_b0,timed_endpoints,48030
-grid_filter_b0,wire_length_um,549583
+grid_filter_b0,power_mw,555.639
+grid_filter_b0,setup_slack_ns,0.020464
+grid_filter_b0,synth_cells,27646
+grid_filter_b0,timed_endpoints,44708
+grid_filter_b0,wire_length_um,468507
 grid_tile,bench_candidates_per_cell,5.06
 grid_tile,bench_converge_one_cycles,2112
 grid_tile,bench_fabric_held_beats,0
-grid_tile,bench_front_supertile_cycles,1864
+grid_tile,bench_front_supertile_cycles,1845
+grid_tile,bench_paced_supertile_cycles,1600
 grid_tile,bench_skewed_cycles,2240
 grid_tile,bench_supertile_cycles,1600
 grid_tile,cell_area_um2,15866
@@ -58,7 +61,8 @@ grid_tile,wire_length_um,745377
 grid_tile_b0,bench_candidates_per_cell,5.06
 grid_tile_b0,bench_converge_one_cycles,2112
 grid_tile_b0,bench_fabric_held_beats,0
-grid_tile_b0,bench_front_supertile_cycles,1864
+grid_tile_b0,bench_front_supertile_cycles,1845
+grid_tile_b0,bench_paced_supertile_cycles,1600
 grid_tile_b0,bench_skewed_cycles,2240
 grid_tile_b0,bench_supertile_cycles,1600
 grid_tile_b0,cell_area_um2,15866
@@ -69,7 +73,7 @@ grid_tile_b0,exceptions,4
 grid_tile_b0,hold_slack_ns,0.013256
 grid_tile_b0,period_ns,0.8333
 grid_tile_b0,power_mw,126.194
-grid_tile_b0,setup_slack_ns,0.020143
+grid_tile_b0,setup_slack_ns,0.020138
 grid_tile_b0,synth_cells,73082
 grid_tile_b0,timed_endpoints,107358
-grid_tile_b0,wire_length_um,745982
+grid_tile_b0,wire_length_um,745906
